@@ -1,0 +1,39 @@
+include = "signoff/phobos_ll.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/phobos_ll.v"
+odb = "build/flow/final/phobos_ll.odb"
+gds = "build/flow/final/phobos_ll.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/phobos_ll.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/phobos_ll.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+modes = ["func"]
+reason = "link_rst_n is asynchronous at the pin and passes the two-stage reset_sync"
+
+[power]
+workload = "test=workload"

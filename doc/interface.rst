@@ -453,9 +453,11 @@ reads 1 and the link-domain status fields read as after reset. An hresetn
 alone returns every register to its reset value and the link domain picks up
 the reset value of CTRL within 20 hclk cycles, but it does not disturb the
 link. Events that the link domain records while hresetn is low are reported
-after it ends. A transfer between the clock domains is never lost or
-repeated by a reset of either end. Each is a four-phase handshake, which
-returns to rest from any reset.
+after it ends. A transfer between the clock domains is never repeated by a
+reset of either end. Each is a four-phase handshake, which returns to rest
+from any reset. An hresetn never loses one. A link reset loses the
+link-domain events that have not yet reached the hclk side, since it clears
+the link domain. It raises LINK_DOWN itself if the link was up.
 
 The link works with its reset configuration when hclk is stopped.
 

@@ -1,0 +1,156 @@
+// Link state and retry supervision. While down we send INIT and raise init_seen on any
+// INIT received, and the link comes up once the far end has sent FLAG_A = 1 and we have
+// sent it too. While up, a far-end INIT with FLAG_A = 0, lost PHY training or retry
+// attempts running out clear the link. In error abort we request StartRetry bursts and
+// time each one, counting attempts against the configured limit.
+module link_control (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        phy_trained,
+  input  logic        rx_error_abort,
+  input  logic        rx_error,
+  input  logic        rx_init_clear,
+  input  logic        rx_init_set,
+  input  logic        tx_start_retry_sent,
+  input  logic        tx_init_set_sent,
+  input  logic [15:0] cfg_retry_timeout,
+  input  logic [3:0]  cfg_retry_limit,
+
+  output logic        link_up,
+  output logic        link_clear,
+  output logic        send_init,
+  output logic        init_seen,
+  output logic        send_start_retry,
+  output logic        event_link_up,
+  output logic        event_link_down,
+  output logic        event_link_failed
+);
+
+  localparam logic [15:0] MIN_RETRY_TIMEOUT = 16'd64;
+
+  logic        up_q;
+  logic        clear_q;
+  logic        send_init_q;
+  logic        init_seen_q;
+  logic        init_set_received_q;
+  logic        init_set_sent_q;
+  logic        retry_request_q;
+  logic        timer_running_q;
+  logic [15:0] timer_q;
+  logic [3:0]  attempts_q;
+  logic        event_up_q;
+  logic        event_failed_q;
+
+  // retry limits
+  logic [15:0] timer_load;
+  logic [3:0]  attempt_limit;
+  logic        timer_expired;
+  logic        attempts_exhausted;
+  logic        retry_failed;
+
+  assign timer_load = (cfg_retry_timeout < MIN_RETRY_TIMEOUT) ? MIN_RETRY_TIMEOUT : cfg_retry_timeout;
+  assign attempt_limit = (cfg_retry_limit == 4'd0) ? 4'd1 : cfg_retry_limit;
+  assign timer_expired = timer_running_q & (timer_q == 16'd1);
+  assign attempts_exhausted = attempts_q >= attempt_limit;
+  assign retry_failed = up_q & timer_expired & rx_error_abort & attempts_exhausted;
+
+  // link state changes
+  logic go_up;
+  logic go_down;
+
+  assign go_up = ~up_q & phy_trained & init_seen_q & init_set_received_q & init_set_sent_q;
+  assign go_down = up_q & (~phy_trained | rx_init_clear | retry_failed);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      up_q <= 1'b0;
+      clear_q <= 1'b0;
+      send_init_q <= 1'b1;
+      event_up_q <= 1'b0;
+      event_failed_q <= 1'b0;
+    end else begin
+      up_q <= (up_q & ~go_down) | go_up;
+      clear_q <= go_down;
+      send_init_q <= (~up_q & ~go_up) | go_down;
+      event_up_q <= go_up;
+      event_failed_q <= retry_failed;
+    end
+  end
+
+  // Initialization handshake
+  // We ignore the receive and transmit pulses in the clear cycle, since they come from
+  // state that the clear is about to discard. A far-end INIT with FLAG_A = 0 while up
+  // leaves init_seen set, so we resume at step 2.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_seen_q <= 1'b0;
+      init_set_received_q <= 1'b0;
+      init_set_sent_q <= 1'b0;
+    end else if (go_down) begin
+      init_seen_q <= phy_trained & rx_init_clear;
+      init_set_received_q <= 1'b0;
+      init_set_sent_q <= 1'b0;
+    end else if (~up_q & ~phy_trained) begin
+      init_seen_q <= 1'b0;
+      init_set_received_q <= 1'b0;
+      init_set_sent_q <= 1'b0;
+    end else if (~up_q & ~clear_q) begin
+      if (rx_init_clear | rx_init_set) begin
+        init_seen_q <= 1'b1;
+      end
+      if (rx_init_set) begin
+        init_set_received_q <= 1'b1;
+      end
+      if (init_seen_q & tx_init_set_sent) begin
+        init_set_sent_q <= 1'b1;
+      end
+    end
+  end
+
+  // StartRetry requests and attempt timer
+  // A request stays up until its burst has gone out, so the transmitter never sees a
+  // burst cut short. A burst that finishes after error abort has ended starts no timer.
+  // Nothing is kept while the link is down.
+  always_ff @(posedge clk) begin
+    if (rst | ~up_q | go_down) begin
+      retry_request_q <= 1'b0;
+      timer_running_q <= 1'b0;
+      timer_q <= 16'd0;
+      attempts_q <= 4'd0;
+    end else begin
+      if (rx_error) begin
+        retry_request_q <= 1'b1;
+        attempts_q <= 4'd0;
+        timer_running_q <= 1'b0;
+      end else if (tx_start_retry_sent & retry_request_q) begin
+        retry_request_q <= 1'b0;
+        if (rx_error_abort) begin
+          attempts_q <= attempts_q + 4'd1;
+          timer_running_q <= 1'b1;
+          timer_q <= timer_load;
+        end
+      end else if (~rx_error_abort) begin
+        timer_running_q <= 1'b0;
+        attempts_q <= 4'd0;
+      end else if (timer_running_q) begin
+        timer_q <= timer_q - 16'd1;
+        if (timer_expired) begin
+          timer_running_q <= 1'b0;
+          retry_request_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign link_up = up_q;
+  assign link_clear = clear_q;
+  assign send_init = send_init_q;
+  assign init_seen = init_seen_q;
+  assign send_start_retry = retry_request_q;
+  assign event_link_up = event_up_q;
+  // every clear leaves the up state
+  assign event_link_down = clear_q;
+  assign event_link_failed = event_failed_q;
+
+endmodule

@@ -307,10 +307,23 @@ token counts, sequence numbers and pointers are cleared.
    has sent at least one INIT with FLAG_A = 1.
 
 An INIT flit is recognized in any lane while the block is down or in error
-abort, and at a packet start while the link is up. When the link is up, an
-INIT with FLAG_A = 1 is ignored, since the far end may still be finishing its
-own initialization. An INIT with FLAG_A = 0 means that the far end has been
-reset, so the block clears the link and starts again at step 2.
+abort, and at a packet start while the link is up.
+
+INIT flits from before a reset may still be on the wire, so after
+link_rst_n, and after a clear that the block starts itself (link failure or
+the PHY losing training), the block ignores every received INIT flit for
+INIT_GUARD cycles. INIT_GUARD is 256 link_clk cycles and must exceed the
+link's round trip, including both PHYs.
+
+When the link is up, an INIT with FLAG_A = 0 means that the far end has been
+reset, so the block clears the link and starts again at step 2. An INIT with
+FLAG_A = 1 is ignored for INIT_GUARD cycles after link-up, since the far end
+may still be finishing its own initialization. A later one means that the
+far end never received an INIT with FLAG_A = 1 from this block and is still
+down, so nothing sent since link-up has been accepted. The block then clears
+the link and starts again at step 3, with that INIT counted as received, so
+the link comes up again as soon as the block has sent one INIT with
+FLAG_A = 1.
 
 At link-up the transmit credits are 256, since the far end is the same block
 with a 256-flit input buffer. The retry buffer is empty and every sequence
@@ -340,7 +353,9 @@ length in the header must agree with the marks.
 
 Each transaction packet is charged at its header: it is accepted when its LNG
 is at most the credits left and the retry buffer has room for it, counting
-the packets ahead of it in the same group. Continuation flits of an accepted
+the packets ahead of it in the same group. The retry buffer holds at most
+1,023 flits, one less than its size, so that an RRP equal to the oldest kept
+address always means that nothing is acknowledged. Continuation flits of an accepted
 packet are always taken. A group is split at the first refused header. The
 flits ahead of it are sent, and the rest are sent later, so a packet is never
 cut on the wire. A refused header never causes a later packet to pass it.
@@ -401,8 +416,11 @@ reports LINK_FAILED and clears the link, which starts link initialization
 again.
 
 A good StartRetry flit from the far end asks this block to replay. A run of
-StartRetry flits, with nothing between them but NULL flits and flits that
-fail their CRC, is one request, and only the first good flit of the run acts.
+StartRetry flits is one request, and only the first good flit of the run
+acts. A run ends at a good flit that is neither a StartRetry nor a NULL, and
+after 8 cycles without a good StartRetry flit, so a burst that the far end
+repeats after its timeout is always a new request. Flits that fail their CRC
+neither extend nor end a run.
 On a request with pointer P the transmitter:
 
 1. frees the retry buffer up to P;
@@ -507,7 +525,7 @@ the data phase, and a read in the next transfer returns the new value.
      - CREDITS
      - RO
      - 0x0000_0000
-     - 8:0 transmit credits, 26:16 free retry-buffer places (0 to 1024)
+     - 8:0 transmit credits, 26:16 free retry-buffer places (0 to 1023)
    * - 0x18
      - RX_ERRORS
      - RO

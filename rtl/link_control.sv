@@ -1,8 +1,8 @@
 // Link state and retry supervision. While down we send INIT and raise init_seen on any
 // INIT received, and the link comes up once the far end has sent FLAG_A = 1 and we have
-// sent it too. While up, a far-end INIT with FLAG_A = 0, lost PHY training or retry
-// attempts running out clear the link. In error abort we request StartRetry bursts and
-// time each one, counting attempts against the configured limit.
+// sent it too. While up, a far-end INIT with FLAG_A = 0, a late INIT with FLAG_A = 1,
+// lost PHY training or retry attempts running out clear the link. In error abort we
+// request StartRetry bursts and time each one, counting attempts against the limit.
 module link_control (
   input  logic        clk,
   input  logic        rst,
@@ -28,6 +28,7 @@ module link_control (
 );
 
   localparam logic [15:0] MIN_RETRY_TIMEOUT = 16'd64;
+  localparam logic [8:0] INIT_GUARD = 9'd256;
 
   logic        up_q;
   logic        clear_q;
@@ -55,12 +56,33 @@ module link_control (
   assign attempts_exhausted = attempts_q >= attempt_limit;
   assign retry_failed = up_q & timer_expired & rx_error_abort & attempts_exhausted;
 
+  // INIT guard
+  // INIT flits from before a reset or a clear of our own may still be on the wire, and
+  // right after link-up the far end may still be sending INIT with FLAG_A = 1, so for
+  // INIT_GUARD cycles after each of these we act on no received INIT of that kind.
+  logic [8:0] guard_q;
+  logic       guarded;
+  logic       late_init_set;
+
+  assign guarded = guard_q != 9'd0;
+  assign late_init_set = up_q & ~guarded & rx_init_set;
+
   // link state changes
   logic go_up;
   logic go_down;
+  logic own_clear;
 
   assign go_up = ~up_q & phy_trained & init_seen_q & init_set_received_q & init_set_sent_q;
-  assign go_down = up_q & (~phy_trained | rx_init_clear | retry_failed);
+  assign own_clear = up_q & (~phy_trained | retry_failed);
+  assign go_down = up_q & (~phy_trained | rx_init_clear | late_init_set | retry_failed);
+
+  always_ff @(posedge clk) begin
+    if (rst | own_clear | go_up) begin
+      guard_q <= INIT_GUARD;
+    end else if (guarded) begin
+      guard_q <= guard_q - 9'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -88,14 +110,14 @@ module link_control (
       init_set_received_q <= 1'b0;
       init_set_sent_q <= 1'b0;
     end else if (go_down) begin
-      init_seen_q <= phy_trained & rx_init_clear;
-      init_set_received_q <= 1'b0;
+      init_seen_q <= phy_trained & ~retry_failed & (rx_init_clear | late_init_set);
+      init_set_received_q <= phy_trained & ~retry_failed & ~rx_init_clear & late_init_set;
       init_set_sent_q <= 1'b0;
     end else if (~up_q & ~phy_trained) begin
       init_seen_q <= 1'b0;
       init_set_received_q <= 1'b0;
       init_set_sent_q <= 1'b0;
-    end else if (~up_q & ~clear_q) begin
+    end else if (~up_q & ~clear_q & ~guarded) begin
       if (rx_init_clear | rx_init_set) begin
         init_seen_q <= 1'b1;
       end

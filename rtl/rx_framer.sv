@@ -271,13 +271,20 @@ module rx_framer #(
   end
 
   // StartRetry runs
+  // A run also ends after RUN_GAP groups without a StartRetry flit, so a burst that the far
+  // end repeats after its timeout over an idle link is a new request.
+  localparam logic [3:0] RUN_GAP = 4'd8;
+
   logic       in_run;
+  logic [3:0] run_quiet;
+  logic       run_flit_seen;
   logic [4:0] run;
   logic [3:0] recognized;
   logic [3:0] request;
   logic [9:0] request_ptr;
 
-  assign run[0] = in_run;
+  assign run_flit_seen = phy_trained & |decoded_start_retry;
+  assign run[0] = in_run & (run_quiet < RUN_GAP);
 
   for (genvar lane = 0; lane < 4; lane++) begin : gen_run
     logic start_retry_flit;
@@ -303,10 +310,16 @@ module rx_framer #(
   always_ff @(posedge clk) begin
     if (reset) begin
       in_run <= 1'b0;
+      run_quiet <= RUN_GAP;
       start_retry <= 1'b0;
       start_retry_ptr <= 10'd0;
     end else begin
       in_run <= run[4];
+      if (run_flit_seen) begin
+        run_quiet <= 4'd0;
+      end else if (run_quiet < RUN_GAP) begin
+        run_quiet <= run_quiet + 4'd1;
+      end
       start_retry <= |request;
       if (|request) begin
         start_retry_ptr <= request_ptr;

@@ -37,3 +37,20 @@ reason = "link_rst_n is asynchronous at the pin and passes the two-stage reset_s
 
 [power]
 workload = "test=workload"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.cfg_req_q", "u_ahb_regs.status_req_q", "u_ahb_regs.cfg_ack_q", "u_ahb_regs.status_ack_q", "link_rst"]
+reason = "four-phase request and acknowledge of the CTRL pull and the status push, and the link-domain reset state, each through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.cfg_shadow_q", "u_ahb_regs.snapshot_q", "u_ahb_regs.snapshot_events"]
+reason = "held CTRL copy and status snapshot, captured only on the synchronized request or acknowledge of their own handshake"
+
+# scan ports carry no functional timing; in func mode they get the tester budget's share of the link_clk period
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_clk"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]

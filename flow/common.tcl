@@ -1,0 +1,81 @@
+# Kit views, corners and parasitics for the OpenROAD stages
+set lib_dir $::env(LIB_DIR)
+set lef_dir $::env(LEF_DIR)
+set vt_list $::env(SYNTH_VT)
+set macros $::env(MACROS)
+set_thread_count $::env(NUM_THREADS)
+
+proc vt_tag {vt} {
+  return [string map {VT ""} $vt]
+}
+
+proc read_lefs {} {
+  global lef_dir vt_list macros
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach vt $vt_list {
+    read_lef $lef_dir/asap7sc7p5t_28_[vt_tag $vt]_1x_220121a.lef
+  }
+  foreach macro $macros {
+    read_lef $lef_dir/$macro.lef
+  }
+}
+
+# Slow and fast corners. The macros have only a typical view, which serves both.
+proc read_libraries {} {
+  global lib_dir vt_list macros
+  define_corners ss ff
+  foreach {corner kit_corner} {ss SS ff FF} {
+    foreach vt $vt_list {
+      foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_211120.lib.gz $lib_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_220122.lib.gz]
+      }
+      read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_*.lib]
+    }
+    foreach macro $macros {
+      read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+  }
+}
+
+# The kit's extraction values; M8 and M9 get the rules' resistance so that the drop
+# analysis runs at all.
+proc set_parasitics {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+  set_wire_rc -clock -layer M5
+}
+
+proc set_flow_dont_use {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+}
+
+proc read_stage_db {db} {
+  if {![file exists $db]} {
+    error "missing $db"
+  }
+  read_db $db
+  read_libraries
+}
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc to_um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Reads an SDC and stops on any warning while it is read, such as a name that
+# matches nothing.
+proc read_constraints {sdc} {
+  if {![file exists $sdc]} {
+    error "missing $sdc"
+  }
+  tee -variable messages -quiet [list read_sdc $sdc]
+  puts -nonewline $messages
+  set warnings [regexp -all -inline -line {^.*(?:WARNING|Warning|ERROR|Error).*$} $messages]
+  if {[llength $warnings]} {
+    error "$sdc: [llength $warnings] warnings while reading"
+  }
+}

@@ -303,8 +303,10 @@ token counts, sequence numbers and pointers are cleared.
 
 1. The block sends INIT with FLAG_A = 0 until it receives any INIT flit.
 2. From then on it sends INIT with FLAG_A = 1.
-3. The link is up when the block has received an INIT with FLAG_A = 1 and
-   has sent at least one INIT with FLAG_A = 1.
+3. The link is up when the block has received an INIT with FLAG_A = 1, with
+   no INIT with FLAG_A = 0 after it, and has sent at least one INIT with
+   FLAG_A = 1. An INIT with FLAG_A = 0 received while down cancels an
+   earlier INIT with FLAG_A = 1, since the far end has been reset in between.
 
 An INIT flit is recognized in any lane while the block is down or in error
 abort, and at a packet start while the link is up.

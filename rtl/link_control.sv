@@ -121,8 +121,12 @@ module link_control (
       if (rx_init_clear | rx_init_set) begin
         init_seen_q <= 1'b1;
       end
+      // An INIT with FLAG_A = 0 after an earlier FLAG_A = 1 means the far end was reset
+      // in between, so that earlier one belongs to a session that no longer exists.
       if (rx_init_set) begin
         init_set_received_q <= 1'b1;
+      end else if (rx_init_clear) begin
+        init_set_received_q <= 1'b0;
       end
       if (init_seen_q & tx_init_set_sent) begin
         init_set_sent_q <= 1'b1;

@@ -338,10 +338,12 @@ either falls while the link is up, the link is cleared. Flits sent in the
 cycles around such a fall may be lost, which is harmless because both ends
 then initialize again.
 
-The link is also cleared when retry attempts run out (see below). Flits that
-were in the input buffer but not yet taken by the transaction layer are
-discarded when the link is cleared, and the transaction layer is told through
-the LINK_DOWN interrupt cause.
+The link is also cleared when retry attempts run out (see below). Clearing
+the link ends error abort and any replay. Flits that were in the input
+buffer but not yet taken by the transaction layer are discarded, and so is
+the rest of a packet that was open at tl_tx: its remaining flits are taken
+and dropped when tl_tx_ready rises again, up to the next flit with its start
+mark. The transaction layer is told through the LINK_DOWN interrupt cause.
 
 Transmit rules
 --------------
@@ -404,7 +406,7 @@ shows it:
 * more than TAIL_SLOTS packet tails in one group.
 
 In error abort the receiver drops every packet, commits nothing and applies
-no RTC or RRP. Its own transmitter sends a StartRetry burst: four IRTRY
+no RTC or RRP other than a StartRetry's. Its own transmitter sends a StartRetry burst: four IRTRY
 flits with FLAG_A = 1 and RRP equal to the last good FRP, in groups of at
 most TAIL_SLOTS. The receiver looks for IRTRY and INIT flits in every lane
 while in error abort. A good IRTRY with FLAG_B = 1 (ClearErrorAbort) ends
@@ -428,8 +430,9 @@ On a request with pointer P the transmitter:
 1. frees the retry buffer up to P;
 2. finishes the transaction packet that is open at tl_tx, if any, and takes
    no new packet;
-3. sends a ClearErrorAbort burst: four IRTRY flits with FLAG_B = 1, in
-   groups of at most TAIL_SLOTS;
+3. sends a ClearErrorAbort burst: four IRTRY flits with FLAG_B = 1 and RRP
+   at its current value, in groups of at most TAIL_SLOTS (the REPLAY event
+   is recorded when the first of them is sent);
 4. sends every packet kept in the retry buffer from P on, in order, with SEQ,
    FRP and RTC as first sent, RRP set to its current value and a new CRC;
 5. resumes new traffic.
@@ -452,11 +455,13 @@ Resets
 ------
 
 link_rst_n resets the link domain. It is synchronized inside the block, so
-it must be held low for at least 4 link_clk cycles with link_clk running. The
-link domain is in reset from the second rising edge of link_clk after
-link_rst_n falls until the third rising edge after it rises. While it is in
-reset, tl_tx_ready is low, tl_rx_valid is zero, phy_tx_data is zero and the
-link is down. A transfer offered at tl_tx in the first cycle after reset is
+it must be held low for at least 4 link_clk cycles with link_clk running.
+Counting the first rising edge of link_clk that samples link_rst_n low as
+edge 1, the link domain's outputs take their reset values at edge 4 and keep
+them until the fourth rising edge that samples link_rst_n high, at which
+they may change again. While they
+do, tl_tx_ready is low, tl_rx_valid is zero, phy_tx_data is zero and the link
+is down. A transfer offered at tl_tx in the first cycle after reset is
 not taken, because the link is down until initialization completes.
 
 hresetn resets the hclk domain. It is deasserted synchronously to hclk and
@@ -548,6 +553,8 @@ The interrupt causes are events in the link domain: the link came up, the
 link went down, the receiver entered error abort, retry attempts ran out, and
 a replay request was served. Each event sets its IRQ_STATUS bit exactly
 once, within 20 hclk cycles. ahb_irq is high while any IRQ_STATUS bit is set
-whose IRQ_ENABLE bit is set, and it rises with the AHB bus idle. Writing 1 to
-an IRQ_STATUS bit clears it. When a write clears a bit in the same cycle as
+whose IRQ_ENABLE bit is set, and it rises with the AHB bus idle. ahb_irq comes from a register that is loaded at the same
+edge as IRQ_STATUS, so the two change in the same cycle. Writing 1 to an
+IRQ_STATUS bit clears it. hresetn clears IRQ_STATUS, including causes that
+were set before it. When a write clears a bit in the same cycle as
 its event sets it, the bit stays set.

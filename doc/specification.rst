@@ -290,8 +290,9 @@ Resets act synchronously, because no ASAP7 scan flop has an asynchronous
 reset. link_rst_n is asynchronous at the pin and reaches the link domain
 through reset_sync, two synchronizer stages and a registered reset. Every
 coarse gate is open while its domain's reset is asserted, so one cycle of
-internal reset clears every gated register. The minimum pulse is therefore 4
-link_clk cycles: two to pass the synchronizer, one in reset and one of margin.
+internal reset clears every gated register. With a pulse of 4 link_clk
+cycles the internal reset lasts 4 cycles, which covers the gate latches and
+leaves margin, so 4 cycles is the minimum.
 hresetn is deasserted synchronously to hclk, as AHB-Lite requires, so it is
 used directly and an AHB transfer in the first cycle after it is taken. The
 register-file storage gate is enabled from the registered reset state, so

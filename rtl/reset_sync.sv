@@ -9,13 +9,12 @@ module reset_sync (
   logic stage2_q;
   logic rst_q;
 
-  // Assertion is taken from the first stage and release needs both stages, so the
-  // reset is high from the second edge after the pin falls until the third edge after
-  // it rises. Each path to rst_q still has one full cycle to resolve.
+  // The raw pin reaches only the first stage, which feeds only the second, so both
+  // edges of the reset pass two synchronizer stages before the reset register.
   always_ff @(posedge clk) begin
     stage1_q <= rst_n_in;
     stage2_q <= stage1_q;
-    rst_q <= ~(stage1_q & stage2_q);
+    rst_q <= ~stage2_q;
   end
 
   assign rst_out = rst_q;

@@ -1,0 +1,32 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Timing is at SS
+(0.63 V, 100 C) with setup uncertainty and the 5% derates in. Until the clock
+tree exists, clocks are ideal. Area is the placed design area that OpenROAD
+reports, with macros and taps. Every figure that rests on the typical-only
+SRAM views is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS at FF (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - `trial placement <trial_placement.rst>`_
+     - 1d3380a
+     - detailed placement
+     - -14.1
+     - -194
+     - -2.0 (no hold repair yet)
+     - not routed
+     - not routed
+     - 55,966
+     - 16,240 with the macros and taps (57% of the core)

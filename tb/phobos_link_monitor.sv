@@ -1,0 +1,287 @@
+// Checks at the PHY ports: transmit format, sequencing, replay and replay latency
+`timescale 1ns/1ps
+module phobos_link_monitor
+  import phobos_tb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         link_in_reset,
+  input  logic         phy_up,
+  input  logic [511:0] phy_tx_data,
+  input  logic [511:0] phy_rx_data,
+  input  tag_t [3:0]   phy_rx_tag
+);
+
+  typedef struct packed {
+    logic [9:0]  frp;
+    logic [2:0]  seq;
+    logic [4:0]  rtc;
+    logic [3:0]  len;
+    logic [63:0] header;
+  } sent_t;
+
+  int replay_bound = 12;
+
+  // observations
+  int  init_groups = 0;
+  int  zero_groups_run = 0;
+  int  sr_flits = 0;
+  int  sr_bursts = 0;
+  int  cea_flits = 0;
+  int  replayed_packets = 0;
+  int  new_packets = 0;
+  int  burst_cycles[$];
+  int  down_start_cycle = -1;
+  realtime down_start_time = 0;
+  realtime up_start_time = 0;
+  realtime last_cea_time = 0;
+  bit  tx_down = 1;
+  int  tret_sent = 0;
+  int  pret_sent = 0;
+  int  last_sr_cycle = -1000;
+  int  requests_seen = 0;
+  bit  block_abort = 0;
+
+  // transmit framing
+  int         open_start = 0;
+  bit         open_after_cea = 0;
+  bit         saw_init = 0;
+  int         open_remaining = 0;
+  packet_t    open_packet = '0;
+  int         open_count = 0;
+  sent_t      log_q[$];
+  int         log_places = 0;
+  logic [9:0] last_new_frp = '0;
+  logic [2:0] last_new_seq = '0;
+
+  // request tracking at phy_rx_data
+  bit         run_active = 0;
+  bit         pending = 0;
+  int         pending_cycle = 0;
+  logic [9:0] pending_pointer = '0;
+  bit         pending_cea_seen = 0;
+  bit         pending_measurable = 0;
+  bit         pending_header_started = 0;
+  int         last_corrupt_rx = -1000;
+  int         last_run_flit = 0;
+
+  // a StartRetry after only NULL flits is one run as written; the far end model also ends a run after a quiet gap,
+  // and such repeats are counted but not required to be served
+  localparam int RUN_GAP = 4;
+  int quiet_repeats = 0;
+
+  function automatic void reset_epoch();
+    log_q.delete();
+    log_places = 0;
+    last_new_frp = '0;
+    last_new_seq = '0;
+    open_remaining = 0;
+    pending = 0;
+    run_active = 0;
+    block_abort = 0;
+  endfunction
+
+  function automatic bit pointer_at_log_start(logic [9:0] pointer);
+    if (log_q.size() == 0) return 0;
+    return pointer == 10'(log_q[0].frp - log_q[0].len);
+  endfunction
+
+  function automatic int log_find(logic [9:0] frp);
+    foreach (log_q[i]) if (log_q[i].frp == frp) return i;
+    return -1;
+  endfunction
+
+  function automatic void sent_packet(packet_t p, int now);
+    flit_t head;
+    flit_t last;
+    sent_t entry;
+    int index;
+    head = p.flits[0];
+    last = p.flits[p.len - 1];
+    if (debug)
+      $display("DBG %0d phy_tx cmd %02h len %0d seq %0d frp %0d rrp %0d rtc %0d flags %0d%0d", now, f_cmd(head), p.len,
+               f_seq(last), f_frp(last), f_rrp(last), f_rtc(last), head[16], head[17]);
+    if (!crc_good(p)) fail($sformatf("phy_tx: packet with CMD %0h sent with a wrong CRC", f_cmd(head)));
+    if (last[95:92] != 0) fail("phy_tx: reserved tail bits set");
+    case (f_cmd(head))
+      CMD_IRTRY: begin
+        if (head[16]) sr_flits++;
+        if (head[17]) begin
+          cea_flits++;
+          last_cea_time = $realtime;
+          if (pending && now > pending_cycle) pending_cea_seen = 1;
+        end
+        if (head[16] && now - last_sr_cycle > 2) begin
+          sr_bursts++;
+          burst_cycles.push_back(now);
+        end
+        if (head[16]) begin
+          last_sr_cycle = now;
+          block_abort = 1;
+        end
+      end
+      CMD_PRET: pret_sent++;
+      CMD_INIT: ;
+      default: begin
+        if (f_cmd(head) == CMD_TRET) tret_sent++;
+        if (f_frp(last) == 10'(last_new_frp + p.len) && f_seq(last) == 3'(last_new_seq + 1)) begin
+          new_packets++;
+          entry.frp = f_frp(last);
+          entry.seq = f_seq(last);
+          entry.rtc = f_rtc(last);
+          entry.len = p.len;
+          entry.header = head[63:0];
+          log_q.push_back(entry);
+          log_places += int'(p.len);
+          while (log_places > 1024) begin
+            log_places -= int'(log_q[0].len);
+            void'(log_q.pop_front());
+          end
+          last_new_frp = f_frp(last);
+          last_new_seq = f_seq(last);
+          if (pending && open_after_cea) begin
+            if (pending_measurable)
+              fail($sformatf("replay: new packet FRP %0d sent before the replay from pointer %0d", f_frp(last),
+                             pending_pointer));
+            pending = 0;
+          end
+        end else begin
+          replayed_packets++;
+          index = log_find(f_frp(last));
+          if (index < 0) fail($sformatf("phy_tx: packet with FRP %0d is neither new nor a replay", f_frp(last)));
+          else if (log_q[index].seq != f_seq(last) || log_q[index].rtc != f_rtc(last) ||
+                   log_q[index].header != head[63:0] || log_q[index].len != p.len)
+            fail($sformatf("replay: packet FRP %0d differs from its first sending", f_frp(last)));
+          if (pending && open_after_cea) begin
+            if (pending_measurable) begin
+              if (index > 0 && log_q[index-1].frp != pending_pointer)
+                fail($sformatf("replay: started at FRP %0d, request pointer %0d", f_frp(last), pending_pointer));
+              replay_latency_samples++;
+              if (open_start - pending_cycle > worst_replay_latency) worst_replay_latency = open_start - pending_cycle;
+              if (open_start - pending_cycle > replay_bound)
+                fail($sformatf("replay latency %0d cycles, bound %0d", open_start - pending_cycle, replay_bound));
+            end
+            pending = 0;
+          end
+        end
+      end
+    endcase
+  endfunction
+
+
+  function automatic void transmit_group(logic [511:0] group, int now);
+    flit_t f;
+    int tails;
+    bit init_seen;
+    tails = 0;
+    init_seen = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      f = group[lane*128 +: 128];
+      if (open_remaining == 0) begin
+        if (f_cmd(f) == CMD_NULL) begin
+          if (f != '0) fail("phy_tx: NULL flit not all zeros");
+          continue;
+        end
+        if (f_cmd(f) == CMD_INIT) begin
+          init_seen = 1;
+          if (lane != 0) fail("phy_tx: INIT flit outside flit 0");
+          if (group[511:128] != '0) fail("phy_tx: INIT group with flits 1 to 3 not NULL");
+          if (!good_single(f)) fail("phy_tx: malformed INIT flit");
+          continue;
+        end
+        open_packet = '0;
+        open_packet.len = f_lng(f);
+        if (f_lng(f) != f_dln(f) || f_lng(f) == 0 || f_lng(f) > 9 || (f_cmd(f) < 8 && f_lng(f) != 1) ||
+            (f_cmd(f) >= 5 && f_cmd(f) < 8))
+          fail($sformatf("phy_tx: bad header %04h", f[15:0]));
+        open_remaining = int'(f_lng(f));
+        open_count = 0;
+        open_start = now;
+        open_after_cea = pending && pending_cea_seen && (f_cmd(f) == CMD_TRET || f_cmd(f) >= 8);
+        if (open_after_cea) pending_header_started = 1;
+      end
+      open_packet.flits[open_count] = f;
+      open_count++;
+      open_remaining--;
+      if (open_remaining == 0) begin
+        tails++;
+        sent_packet(open_packet, now);
+      end
+    end
+    if (tails > TAIL_SLOTS) fail($sformatf("phy_tx: %0d tails in one group", tails));
+    if (init_seen) begin
+      init_groups++;
+      if (!tx_down) begin
+        tx_down = 1;
+        down_start_cycle = now;
+        down_start_time = $realtime;
+        note_clear();
+      end
+      saw_init = 1;
+      reset_epoch();
+    end else if (tx_down && saw_init) begin
+      tx_down = 0;
+      saw_init = 0;
+      up_start_time = $realtime;
+    end
+    if (group == '0) zero_groups_run++;
+    else zero_groups_run = 0;
+  endfunction
+
+  // StartRetry runs at phy_rx_data: the first good flit of a run is a request
+  function automatic void receive_group(int now);
+    tag_t tag;
+    flit_t f;
+    for (int lane = 0; lane < 4; lane++) begin
+      tag = phy_rx_tag[lane];
+      f = phy_rx_data[lane*128 +: 128];
+      if (int'(tag.kind) == K_SR && !tag.corrupt) begin
+        if (run_active && now - last_run_flit > RUN_GAP) quiet_repeats++;
+        if (!run_active) begin
+          requests_seen++;
+          if (!tx_down) begin
+            pending = 1;
+            pending_cycle = now;
+            pending_pointer = f_rrp(f);
+            pending_cea_seen = 0;
+            pending_header_started = 0;
+            pending_measurable = (now - last_corrupt_rx) > 12 && pending_pointer != last_new_frp &&
+                                 (log_find(pending_pointer) >= 0 || pointer_at_log_start(pending_pointer));
+          end
+        end
+        run_active = 1;
+        last_run_flit = now;
+      end else if (int'(tag.kind) != K_NULL && int'(tag.kind) != K_SR && !tag.corrupt) begin
+        run_active = 0;
+      end
+      if (tag.corrupt) last_corrupt_rx = now;
+      if (int'(tag.kind) == K_CEA && !tag.corrupt && now > last_sr_cycle) block_abort = 0;
+      if (debug && tag.kind != K_NULL)
+        $display("DBG %0d phy_rx lane %0d kind %0d id %0h tail %b corrupt %b rrp %0d", now, lane, tag.kind, tag.id, tag.tail,
+                 tag.corrupt, f_rrp(f));
+    end
+  endfunction
+
+
+  always @(posedge clk) begin
+    int now;
+    now = int'(cycle);
+    if (link_in_reset) begin
+      if (phy_tx_data != '0) fail("phy_tx_data not zero while the link domain is in reset");
+      reset_epoch();
+      tx_down = 1;
+      saw_init = 0;
+    end else if (phy_up) begin
+      if ($isunknown(phy_tx_data)) fail("phy_tx_data unknown after reset");
+      transmit_group(phy_tx_data, now);
+      receive_group(now);
+      if (pending && pending_measurable && !pending_header_started && now - pending_cycle > replay_bound) begin
+        fail($sformatf("replay latency: no replayed flit within %0d cycles of the request at cycle %0d (pointer %0d)",
+                       replay_bound, pending_cycle, pending_pointer));
+        pending = 0;
+      end
+    end else begin
+      reset_epoch();
+    end
+  end
+
+endmodule

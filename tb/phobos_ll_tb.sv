@@ -1,0 +1,1496 @@
+// Phobos-LL top-level bench: the block against a behavioural far end
+`timescale 1ns/1ps
+module phobos_ll_tb;
+  import phobos_tb_pkg::*;
+
+  localparam logic [11:0] A_ID         = 12'h000;
+  localparam logic [11:0] A_CTRL       = 12'h004;
+  localparam logic [11:0] A_STATUS     = 12'h008;
+  localparam logic [11:0] A_IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] A_IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] A_CREDITS    = 12'h014;
+  localparam logic [11:0] A_RX_ERRORS  = 12'h018;
+  localparam logic [11:0] A_REPLAYS    = 12'h01C;
+
+  localparam logic [31:0] ID_VALUE   = 32'h504C_0001;
+  localparam logic [31:0] CTRL_RESET = 32'h0007_0400;
+  localparam logic [31:0] CREDITS_IDLE = 32'h0400_0100;
+
+  localparam int IRQ_LINK_UP     = 0;
+  localparam int IRQ_LINK_DOWN   = 1;
+  localparam int IRQ_RX_ERROR    = 2;
+  localparam int IRQ_LINK_FAILED = 3;
+  localparam int IRQ_REPLAY      = 4;
+
+  // an hclk-side event shows within 20 hclk cycles; we allow the link-side detection on top
+  localparam int IRQ_WAIT_HCLK = 20 + 12;
+
+  real   period_ns = 0.8888;
+  string test = "workload";
+  int    seed = 1;
+
+  logic link_clk = 0;
+  logic hclk = 0;
+  logic link_rst_n = 0;
+  logic hresetn = 0;
+  logic phy_up = 0;
+
+  logic [511:0] phy_rx_data;
+  logic [511:0] phy_tx_data;
+  logic [511:0] tl_rx_data;
+  logic [3:0]   tl_rx_valid;
+  logic [3:0]   tl_rx_sop;
+  logic [3:0]   tl_rx_eop;
+  logic         tl_rx_ready;
+  logic [511:0] tl_tx_data;
+  logic [3:0]   tl_tx_valid;
+  logic [3:0]   tl_tx_sop;
+  logic [3:0]   tl_tx_eop;
+  logic         tl_tx_ready;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic         ahb_irq;
+  logic [15:0]  scan_out;
+
+  logic [511:0] partner_tx;
+  logic [511:0] partner_rx;
+  tag_t [3:0]   rx_tag;
+  tag_t [3:0]   up_tag;
+
+  phobos_ll dut (
+    .link_clk      (link_clk),
+    .link_rst_n    (link_rst_n),
+    .phy_rx_data   (phy_rx_data),
+    .phy_rx_valid  (phy_up),
+    .phy_tx_data   (phy_tx_data),
+    .phy_tx_ready  (phy_up),
+    .tl_rx_data    (tl_rx_data),
+    .tl_rx_valid   (tl_rx_valid),
+    .tl_rx_sop     (tl_rx_sop),
+    .tl_rx_eop     (tl_rx_eop),
+    .tl_rx_ready   (tl_rx_ready),
+    .tl_tx_data    (tl_tx_data),
+    .tl_tx_valid   (tl_tx_valid),
+    .tl_tx_sop     (tl_tx_sop),
+    .tl_tx_eop     (tl_tx_eop),
+    .tl_tx_ready   (tl_tx_ready),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_irq       (ahb_irq),
+    .scan_clk      (1'b0),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (16'h0000),
+    .scan_out      (scan_out)
+  );
+
+  phobos_channel #(.DELAY(2)) up_channel (
+    .clk      (link_clk),
+    .carry    (phy_up),
+    .in_data  (phy_tx_data),
+    .out_data (partner_rx),
+    .out_tag  (up_tag)
+  );
+
+  phobos_channel #(.DELAY(2)) down_channel (
+    .clk      (link_clk),
+    .carry    (1'b1),
+    .in_data  (partner_tx),
+    .out_data (phy_rx_data),
+    .out_tag  (rx_tag)
+  );
+
+  phobos_link_partner partner (
+    .clk     (link_clk),
+    .phy_up  (phy_up),
+    .rx_data (partner_rx),
+    .tx_data (partner_tx)
+  );
+
+  phobos_tl_agent agent (
+    .clk             (link_clk),
+    .link_in_reset   (link_in_reset),
+    .checks_on       (link_reset_applied),
+    .tl_tx_data      (tl_tx_data),
+    .tl_tx_valid     (tl_tx_valid),
+    .tl_tx_sop       (tl_tx_sop),
+    .tl_tx_eop       (tl_tx_eop),
+    .tl_tx_ready     (tl_tx_ready),
+    .tl_rx_data      (tl_rx_data),
+    .tl_rx_valid     (tl_rx_valid),
+    .tl_rx_sop       (tl_rx_sop),
+    .tl_rx_eop       (tl_rx_eop),
+    .tl_rx_ready     (tl_rx_ready),
+    .phy_rx_tag      (rx_tag)
+  );
+
+  phobos_link_monitor monitor (
+    .clk           (link_clk),
+    .link_in_reset (link_in_reset),
+    .phy_up        (phy_up),
+    .phy_tx_data   (phy_tx_data),
+    .phy_rx_data   (phy_rx_data),
+    .phy_rx_tag    (rx_tag)
+  );
+
+  phobos_ahb_master ahb (
+    .hclk   (hclk),
+    .hsel   (ahb_hsel),
+    .haddr  (ahb_haddr),
+    .htrans (ahb_htrans),
+    .hwrite (ahb_hwrite),
+    .hsize  (ahb_hsize),
+    .hwdata (ahb_hwdata),
+    .hrdata (ahb_hrdata),
+    .hready (ahb_hreadyout),
+    .hresp  (ahb_hresp)
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) link_clk = ~link_clk;
+  end
+
+  bit hclk_running = 1;
+
+  initial forever begin
+    #1.0;
+    if (hclk_running || hclk) hclk = ~hclk;
+  end
+
+  // link-domain reset window as the interface defines it, seen at each sampling edge
+  int  low_seen = 0;
+  int  last_low = 0;
+  int  high_seen = 1000;
+  bit  link_in_reset;
+  bit  link_first_cycle;
+  bit  link_reset_applied = 0;
+
+  always @(posedge link_clk) begin
+    cycle <= cycle + 1;
+    if (!link_rst_n) begin
+      low_seen <= low_seen + 1;
+      high_seen <= 0;
+    end else begin
+      if (low_seen != 0) last_low <= low_seen;
+      low_seen <= 0;
+      if (high_seen < 1000) high_seen <= high_seen + 1;
+    end
+  end
+
+  assign link_in_reset = (low_seen >= 2) || (last_low >= 2 && low_seen == 0 && high_seen <= 2);
+  assign link_first_cycle = last_low >= 2 && low_seen == 0 && high_seen == 3;
+
+  // hclk side
+  int  hlow_seen = 0;
+  int  hhigh_seen = 1000;
+  bit  hreset_applied = 0;
+  int  irq_rise_during_transfer = 0;
+  realtime irq_rise_time = 0;
+  int  first_cycle_checks = 0;
+  logic irq_previous = '0;
+
+  always @(posedge hclk) begin
+    hcycle <= hcycle + 1;
+    if (!hresetn) begin
+      hlow_seen <= hlow_seen + 1;
+      hhigh_seen <= 0;
+    end else begin
+      hlow_seen <= 0;
+      if (hhigh_seen < 1000) hhigh_seen <= hhigh_seen + 1;
+    end
+    if (hlow_seen >= 1) hreset_applied <= 1;
+    if (hreset_applied && hresetn) begin
+      if ($isunknown({ahb_hrdata, ahb_hreadyout, ahb_hresp, ahb_irq})) fail("AHB output unknown after reset");
+      if (!ahb_hsel && !ahb_htrans[1] && ahb_hreadyout !== 1'b1 && !ahb.busy) fail("ahb_hreadyout low with the bus idle");
+    end
+    if (debug && hcycle > 0)
+      $display("DBG h%0d hresetn %b sel %b trans %b write %b addr %03h wdata %08h | ready %b resp %b rdata %08h irq %b", hcycle, hresetn, ahb_hsel,
+               ahb_htrans, ahb_hwrite, ahb_haddr, ahb_hwdata, ahb_hreadyout, ahb_hresp, ahb_hrdata, ahb_irq);
+    if (ahb_irq === 1'b1 && irq_previous !== 1'b1) begin
+      irq_rise_time = $realtime;
+      if (ahb.busy) irq_rise_during_transfer++;
+    end
+    irq_previous = ahb_irq;
+  end
+
+  // outputs that must be settled once the link domain has been reset
+  always @(posedge link_clk) begin
+    if (low_seen >= 2) link_reset_applied <= 1;
+    if (link_reset_applied && !link_in_reset) begin
+      if ($isunknown({phy_tx_data, tl_rx_data, tl_rx_valid, tl_rx_sop, tl_rx_eop, tl_tx_ready}))
+        fail("link output unknown after reset");
+    end
+    if (link_reset_applied && hreset_applied && scan_out !== 16'h0000) fail("scan_out not low in functional mode");
+    if (link_first_cycle && tl_tx_ready !== 1'b0) fail("tl_tx_ready high in the first cycle after link reset");
+    if (link_first_cycle) first_cycle_checks++;
+    if (debug && (low_seen != 0 || high_seen < 6))
+      $display("DBG %0d rst %b low %0d high %0d in_reset %b tx_zero %b tl_tx_ready %b tl_rx_valid %b", cycle, link_rst_n,
+               low_seen, high_seen, link_in_reset, phy_tx_data == '0, tl_tx_ready, tl_rx_valid);
+  end
+
+  // watchdog, in link cycles
+  int watchdog_cycles = 40000;
+
+  always @(posedge link_clk) begin
+    if (cycle > longint'(watchdog_cycles)) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
+      $finish;
+    end
+  end
+
+  // ---------------------------------------------------------------- helpers
+
+  task automatic link_cycles(int count);
+    repeat (count) @(posedge link_clk);
+  endtask
+
+  task automatic hclk_cycles(int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    @(posedge hclk);
+    ahb.write(address, data);
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    @(posedge hclk);
+    ahb.read(address, data);
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    @(posedge hclk);
+    ahb.read_expect(address, expected, mask, what);
+  endtask
+
+  // an idle link owes nothing: 256 transmit credits and an empty retry buffer of 1024 places
+  task automatic expect_credits_idle(string what);
+    logic [31:0] data;
+    reg_read(A_CREDITS, data);
+    if (data != CREDITS_IDLE)
+      fail($sformatf("%s: CREDITS reads %0d transmit credits and %0d free retry places, expected 256 and 1024", what,
+                     data[8:0], data[26:16]));
+  endtask
+
+  task automatic reg_error(logic write, logic [11:0] address, logic [2:0] size, string what);
+    logic [31:0] data;
+    bit error;
+    @(posedge hclk);
+    ahb.transfer(write, address, 32'hFFFF_FFFF, size, data, error);
+    if (!error) fail($sformatf("AHB: %s did not get the ERROR response", what));
+  endtask
+
+  task automatic power_on();
+    link_rst_n = 0;
+    hresetn = 0;
+    phy_up = 0;
+    link_cycles(8);
+    @(posedge hclk);
+    #0.1 hresetn = 1;
+    @(posedge link_clk);
+    #0.1 link_rst_n = 1;
+    link_cycles(6);
+  endtask
+
+  task automatic wait_link_up(int limit = 3000);
+    int start;
+    start = int'(cycle);
+    while (!(partner.is_up() && !monitor.tx_down)) begin
+      @(posedge link_clk);
+      if (int'(cycle) - start > limit) fail("link did not come up");
+    end
+  endtask
+
+  task automatic bring_up();
+    power_on();
+    @(posedge link_clk);
+    #0.1 phy_up = 1;
+    wait_link_up();
+    link_cycles(20);
+  endtask
+
+  task automatic traffic(int both, int gap_pct = 0, int gap_cycles = 0);
+    partner.gen_enable = 1;
+    partner.gen_left = -1;
+    partner.gen_gap_pct = gap_pct;
+    partner.gen_gap_cycles = gap_cycles;
+    if (both) begin
+      agent.gen_enable = 1;
+      agent.gen_left = -1;
+      agent.gen_gap_pct = gap_pct;
+      agent.gen_gap_cycles = gap_cycles;
+    end
+  endtask
+
+  task automatic stop_traffic();
+    partner.gen_enable = 0;
+    agent.gen_enable = 0;
+  endtask
+
+  // wait until every packet that can still arrive has arrived
+  task automatic drain(int limit = 6000);
+    int start;
+    stop_traffic();
+    start = int'(cycle);
+    while (partner.source.size() != 0 || agent.source.size() != 0 || agent.open_tx_active ||
+           phobos_scoreboard::outstanding(DIR_RX) != 0 || phobos_scoreboard::outstanding(DIR_TX) != 0) begin
+      @(posedge link_clk);
+      if (int'(cycle) - start > limit)
+        fail($sformatf("drain: %0d packets to tl_rx and %0d to the partner still missing (partner last error: %s)",
+                       phobos_scoreboard::outstanding(DIR_RX), phobos_scoreboard::outstanding(DIR_TX),
+                       partner.last_error));
+    end
+    link_cycles(200);
+    phobos_scoreboard::drop_lossy();
+    if (phobos_scoreboard::queued(DIR_RX) != 0 || phobos_scoreboard::queued(DIR_TX) != 0)
+      fail("drain: packets left after the link settled");
+  endtask
+
+  task automatic expect_no_partner_errors(string what);
+    if (partner.rx_error_count != 0)
+      fail($sformatf("%s: the far end saw %0d receive errors (last: %s)", what, partner.rx_error_count, partner.last_error));
+  endtask
+
+  task automatic expect_no_loss(string what);
+    if (phobos_scoreboard::lost[DIR_RX] != 0 || phobos_scoreboard::lost[DIR_TX] != 0)
+      fail($sformatf("%s: %0d/%0d packets lost", what, phobos_scoreboard::lost[DIR_RX], phobos_scoreboard::lost[DIR_TX]));
+  endtask
+
+  task automatic wait_irq_bit(int bit_index, string what);
+    logic [31:0] status;
+    hclk_cycles(IRQ_WAIT_HCLK);
+    reg_read(A_IRQ_STATUS, status);
+    if (!status[bit_index]) fail($sformatf("%s: IRQ_STATUS bit %0d not set (IRQ_STATUS %08h)", what, bit_index, status));
+  endtask
+
+  // ahb_irq must rise on its own, with no transfer on the bus, within 20 hclk cycles of the event
+  localparam int EVENT_LINK_UP = 0;
+  localparam int EVENT_LINK_DOWN = 1;
+  localparam int EVENT_RX_ERROR = 2;
+  localparam int EVENT_REPLAY = 4;
+
+  task automatic expect_irq_rise(int event_kind, string what);
+    int start;
+    realtime reference;
+    realtime allowed;
+    start = int'(hcycle);
+    while (ahb_irq !== 1'b1) begin
+      @(posedge hclk);
+      if (int'(hcycle) - start > 400) fail($sformatf("%s: ahb_irq did not rise with the bus idle", what));
+    end
+    case (event_kind)
+      EVENT_LINK_UP:   reference = monitor.up_start_time;
+      EVENT_LINK_DOWN: reference = monitor.down_start_time;
+      EVENT_RX_ERROR:  reference = down_channel.last_corrupt_time;
+      default:         reference = monitor.last_cea_time;
+    endcase
+    // the link-side event may lead its trace at the ports by the channel delay and the block pipeline
+    allowed = 20 * 2.0 + 16 * period_ns + 1.0;
+    if (irq_rise_time - reference > allowed)
+      fail($sformatf("%s: ahb_irq rose %0.1f ns after the event, allowed %0.1f ns", what, irq_rise_time - reference, allowed));
+  endtask
+
+  task automatic clear_irq(logic [31:0] bits);
+    reg_write(A_IRQ_STATUS, bits);
+  endtask
+
+  // an error that the block's receiver sees: a NULL flit that is not zero
+  task automatic hit_block_receiver();
+    down_channel.flip_mask = (1 << K_NULL) | (1 << K_HEAD) | (1 << K_TRET) | (1 << K_PRET);
+    down_channel.flip_count = 1;
+    down_channel.flip_skip = 0;
+  endtask
+
+  task automatic hit_partner_receiver();
+    up_channel.flip_mask = (1 << K_NULL) | (1 << K_HEAD) | (1 << K_TRET) | (1 << K_PRET);
+    up_channel.flip_count = 1;
+    up_channel.flip_skip = 0;
+  endtask
+
+  task automatic wait_quiet(int limit = 4000);
+    int start;
+    start = int'(cycle);
+    while (partner.rx_abort || !partner.is_up() || monitor.tx_down || monitor.block_abort || down_channel.flip_count != 0 ||
+           up_channel.flip_count != 0) begin
+      @(posedge link_clk);
+      if (int'(cycle) - start > limit)
+        fail($sformatf("link did not recover: far end up %b abort %b (last error %s), block INIT %b abort %b, flips pending %0d/%0d",
+                       partner.is_up(), partner.rx_abort, partner.last_error, monitor.tx_down, monitor.block_abort,
+                       down_channel.flip_count,
+                       up_channel.flip_count));
+    end
+    link_cycles(60);
+  endtask
+
+  task automatic pulse_link_reset(int length);
+    @(posedge link_clk);
+    #0.1 link_rst_n = 0;
+    note_clear();
+    phobos_scoreboard::mark_lossy();
+    link_cycles(length);
+    #0.1 link_rst_n = 1;
+  endtask
+
+  task automatic pulse_hreset(int length);
+    @(posedge hclk);
+    #0.1 hresetn = 0;
+    hclk_cycles(length);
+    #0.1 hresetn = 1;
+  endtask
+
+  // CTRL as the link domain uses it: retry bursts of the block while the far end never answers
+  task automatic probe_ctrl(int timeout, int limit, string what);
+    int bursts_before;
+    int downs_before;
+    int start;
+    int bound;
+    int first;
+    int count;
+    timeout = timeout < 64 ? 64 : timeout;
+    limit = limit < 1 ? 1 : limit;
+    wait_quiet();
+    bursts_before = monitor.burst_cycles.size();
+    downs_before = partner.link_down_count;
+    up_channel.erase_mask = 1 << K_SR;
+    up_channel.erase_count = -1;
+    hit_block_receiver();
+    start = int'(cycle);
+    bound = timeout * limit + 400;
+    while (partner.link_down_count == downs_before) begin
+      @(posedge link_clk);
+      if (int'(cycle) - start > bound)
+        fail($sformatf("%s: no link failure within %0d cycles, expected %0d bursts %0d apart", what, bound, limit, timeout));
+    end
+    up_channel.erase_count = 0;
+    count = monitor.burst_cycles.size() - bursts_before;
+    if (count != limit) fail($sformatf("%s: %0d StartRetry bursts before link failure, expected %0d", what, count, limit));
+    for (int i = bursts_before + 1; i < monitor.burst_cycles.size(); i++) begin
+      if (monitor.burst_cycles[i] - monitor.burst_cycles[i-1] < timeout - 2 ||
+          monitor.burst_cycles[i] - monitor.burst_cycles[i-1] > timeout + 12)
+        fail($sformatf("%s: StartRetry bursts %0d cycles apart, expected %0d", what,
+                       monitor.burst_cycles[i] - monitor.burst_cycles[i-1], timeout));
+    end
+    first = monitor.burst_cycles[monitor.burst_cycles.size() - 1];
+    if (monitor.down_start_cycle - first < timeout - 2 || monitor.down_start_cycle - first > timeout + 12)
+      fail($sformatf("%s: link failure %0d cycles after the last burst, expected %0d", what,
+                     monitor.down_start_cycle - first, timeout));
+    wait_link_up();
+    link_cycles(40);
+  endtask
+
+  task automatic set_ctrl(int timeout, int limit);
+    reg_write(A_CTRL, (32'(limit) << 16) | 32'(timeout));
+    partner.retry_timeout = timeout;
+    partner.retry_limit = limit;
+  endtask
+
+  task automatic finish_run();
+    link_cycles(20);
+    if (!failed) begin
+      $display("INFO test %s seed %0d: %0d/%0d packets delivered (tl_rx/partner), %0d/%0d lost at clears, cycle %0d",
+               test, seed, phobos_scoreboard::delivered[DIR_RX], phobos_scoreboard::delivered[DIR_TX],
+               phobos_scoreboard::lost[DIR_RX], phobos_scoreboard::lost[DIR_TX], cycle);
+      $display("INFO worst receive latency %0d (%0d samples), worst replay latency %0d (%0d samples)",
+               worst_rx_latency, rx_latency_samples, worst_replay_latency, replay_latency_samples);
+      $display("INFO far end: %0d receive errors (CRC %0d, length %0d, SEQ/FRP %0d, overflow %0d, NULL %0d, tails %0d), %0d requests served, %0d StartRetry bursts, %0d link-ups, %0d failures",
+               partner.rx_error_count, partner.rx_crc_errors, partner.rx_length_errors, partner.rx_seq_errors,
+               partner.rx_overflow_errors, partner.rx_null_errors, partner.rx_tail_errors, partner.requests_served,
+               partner.sr_bursts_sent, partner.link_up_count, partner.link_failed_count);
+      $display("INFO block: %0d new and %0d replayed packets, %0d TRET, %0d PRET, %0d StartRetry bursts, %0d ClearErrorAbort flits, %0d INIT groups, %0d requests seen (%0d quiet repeats)",
+               monitor.new_packets, monitor.replayed_packets, monitor.tret_sent, monitor.pret_sent, monitor.sr_bursts,
+               monitor.cea_flits, monitor.init_groups, monitor.requests_seen, monitor.quiet_repeats);
+      $display("INFO channels: %0d/%0d flits corrupted, %0d/%0d erased (to the block/to the far end)", down_channel.corrupted,
+               up_channel.corrupted, down_channel.erased, up_channel.erased);
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------- tests
+
+  task automatic test_workload();
+    int rx_before;
+    int tx_before;
+    int window;
+    real rx_rate;
+    real tx_rate;
+    bring_up();
+    traffic(1);
+    link_cycles(600);
+    rx_before = agent.rx_taken_flits;
+    tx_before = partner.rx_txn_flits;
+    window = 2400;
+    $display("FIGURE workload_start_ns %0d", int'($realtime));
+    link_cycles(window);
+    $display("FIGURE workload_end_ns %0d", int'($realtime));
+    rx_rate = real'(agent.rx_taken_flits - rx_before) / real'(window);
+    tx_rate = real'(partner.rx_txn_flits - tx_before) / real'(window);
+    $display("FIGURE rx_flits_per_cycle %0.3f", rx_rate);
+    $display("FIGURE tx_flits_per_cycle %0.3f", tx_rate);
+    drain();
+    expect_no_partner_errors("workload");
+    expect_no_loss("workload");
+    if (monitor.sr_flits != 0) fail("workload: the block requested a retry without any injected error");
+    reg_expect(A_RX_ERRORS, 0, 32'hFFFF_FFFF, "RX_ERRORS after clean traffic");
+    reg_expect(A_REPLAYS, 0, 32'hFFFF_FFFF, "REPLAYS after clean traffic");
+  endtask
+
+  task automatic test_idle();
+    int start;
+    bring_up();
+    traffic(1, 30, 6);
+    link_cycles(800);
+    drain();
+    link_cycles(100);
+    start = monitor.zero_groups_run;
+    if (start < 50) fail($sformatf("idle: block still sends non-NULL groups after settling (run of %0d zero groups)", start));
+    $display("FIGURE idle_start_ns %0d", int'($realtime));
+    link_cycles(2200);
+    $display("FIGURE idle_end_ns %0d", int'($realtime));
+    if (monitor.zero_groups_run < 2200) fail("idle: the block sent a non-NULL flit while idle");
+    if (tl_rx_valid != 0) fail("idle: tl_rx_valid not zero");
+    if (tl_tx_ready !== 1'b1) fail("idle: tl_tx_ready low on an idle link");
+    expect_credits_idle("CREDITS on an idle link");
+    reg_expect(A_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS on an idle link");
+    if (partner.credits != 256 || partner.tokens_owed != 0 || partner.retry_used != 0)
+      fail($sformatf("idle: far end has credits %0d, owes %0d, keeps %0d", partner.credits, partner.tokens_owed,
+                     partner.retry_used));
+    expect_no_partner_errors("idle");
+  endtask
+
+  task automatic test_latency();
+    bring_up();
+    partner.gen_enable = 1;
+    partner.gen_gap_pct = 100;
+    partner.gen_gap_min = 14;
+    partner.gen_gap_cycles = 24;
+    partner.start_skew = 1;
+    agent.gen_enable = 1;
+    agent.gen_gap_pct = 100;
+    agent.gen_gap_min = 5;
+    agent.gen_gap_cycles = 40;
+    link_cycles(9000);
+    drain();
+    if (rx_latency_samples < 200) fail($sformatf("latency: only %0d packets measured", rx_latency_samples));
+    $display("FIGURE rx_latency_cycles %0d", worst_rx_latency);
+    expect_no_partner_errors("latency");
+    expect_no_loss("latency");
+  endtask
+
+  task automatic test_replay();
+    bring_up();
+    set_ctrl(200, 7);
+    traffic(1, 40, 4);
+    link_cycles(300);
+
+    // single errors each way, then both at once
+    repeat (6) begin
+      hit_block_receiver();
+      wait_quiet();
+      link_cycles($urandom_range(20, 120));
+      hit_partner_receiver();
+      wait_quiet();
+      link_cycles($urandom_range(20, 120));
+    end
+    repeat (4) begin
+      hit_block_receiver();
+      hit_partner_receiver();
+      wait_quiet();
+      link_cycles($urandom_range(20, 120));
+    end
+
+    // corrupted IRTRY flits: part of a StartRetry burst, a whole burst, ClearErrorAbort flits
+    for (int k = 1; k <= 4; k++) begin
+      down_channel.flip_mask = 1 << K_SR;
+      down_channel.flip_count = k;
+      hit_partner_receiver();
+      wait_quiet();
+      link_cycles(50);
+    end
+    for (int k = 1; k <= 4; k++) begin
+      up_channel.flip_mask = 1 << K_SR;
+      up_channel.flip_count = k;
+      hit_block_receiver();
+      wait_quiet();
+      link_cycles(50);
+    end
+    for (int k = 1; k <= 4; k++) begin
+      up_channel.flip_mask = 1 << K_CEA;
+      up_channel.flip_count = k;
+      hit_partner_receiver();
+      wait_quiet();
+      link_cycles(50);
+    end
+    for (int k = 1; k <= 4; k++) begin
+      down_channel.flip_mask = 1 << K_CEA;
+      down_channel.flip_count = k;
+      hit_block_receiver();
+      wait_quiet();
+      link_cycles(50);
+    end
+
+    // errors during a replay: hit the replayed packets in both directions
+    repeat (4) begin
+      hit_partner_receiver();
+      link_cycles(14);
+      up_channel.flip_mask = (1 << K_HEAD) | (1 << K_BODY) | (1 << K_TRET);
+      up_channel.flip_count = 1;
+      up_channel.flip_skip = $urandom_range(0, 3);
+      wait_quiet();
+      hit_block_receiver();
+      link_cycles(12);
+      down_channel.flip_mask = (1 << K_HEAD) | (1 << K_BODY) | (1 << K_TRET);
+      down_channel.flip_count = 1;
+      down_channel.flip_skip = $urandom_range(0, 3);
+      wait_quiet();
+    end
+
+    // burst errors and random errors both ways
+    repeat (3) begin
+      down_channel.burst_groups = 2;
+      up_channel.burst_groups = 2;
+      wait_quiet();
+      link_cycles(80);
+    end
+    down_channel.random_mask = 32'h3FF;
+    up_channel.random_mask = 32'h3FF;
+    down_channel.random_per_mille = 4;
+    up_channel.random_per_mille = 4;
+    link_cycles(3000);
+    down_channel.random_per_mille = 0;
+    up_channel.random_per_mille = 0;
+    wait_quiet();
+    drain(8000);
+    expect_no_loss("replay");
+    if (replay_latency_samples < 10) fail($sformatf("replay: only %0d replays measured", replay_latency_samples));
+    $display("FIGURE replay_latency_cycles %0d", worst_replay_latency);
+    begin
+      logic [31:0] replays;
+      logic [31:0] errors;
+      reg_read(A_REPLAYS, replays);
+      reg_read(A_RX_ERRORS, errors);
+      if (replays != 32'(monitor.cea_flits / 4))
+        fail($sformatf("REPLAYS %0d, the block sent %0d ClearErrorAbort bursts", replays, monitor.cea_flits / 4));
+      if (errors == 0 || errors > 32'(monitor.sr_bursts))
+        fail($sformatf("RX_ERRORS %0d, the block sent %0d StartRetry bursts", errors, monitor.sr_bursts));
+    end
+  endtask
+
+  // ---------------------------------------------------------------- resets
+
+
+  task automatic link_reset_mid_traffic(int length, string what);
+    int downs_before;
+    int inits_before;
+    downs_before = partner.link_down_count;
+    inits_before = monitor.init_groups;
+    link_cycles($urandom_range(5, 200));
+    pulse_link_reset(length);
+    wait_link_up();
+    if (partner.link_down_count == downs_before) fail($sformatf("%s: the far end did not see the block go down", what));
+    if (monitor.init_groups == inits_before) fail($sformatf("%s: no INIT after link reset", what));
+  endtask
+
+  task automatic hreset_mid_traffic(int length, string what);
+    int downs_before;
+    logic [31:0] data;
+    downs_before = partner.link_down_count;
+    hclk_cycles($urandom_range(3, 200));
+    pulse_hreset(length);
+    ahb.read(A_ID, data);
+    if (data != ID_VALUE) fail($sformatf("%s: ID read %08h in the first cycle after hresetn", what, data));
+    link_cycles(100);
+    if (partner.link_down_count != downs_before) fail($sformatf("%s: hresetn disturbed the link", what));
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] values[2];
+    int lost_before;
+    bring_up();
+    traffic(1, 10, 4);
+    link_cycles(300);
+
+    // each reset alone and both together at minimum length, from random states
+    repeat (3) link_reset_mid_traffic(4, "link reset");
+    drain();
+    lost_before = phobos_scoreboard::lost[DIR_RX] + phobos_scoreboard::lost[DIR_TX];
+    traffic(1, 10, 4);
+    repeat (3) hreset_mid_traffic(2, "hresetn");
+    drain();
+    if (phobos_scoreboard::lost[DIR_RX] + phobos_scoreboard::lost[DIR_TX] != lost_before)
+      fail("hresetn alone lost packets");
+    traffic(1, 10, 4);
+    repeat (3) begin
+      int downs_before;
+      downs_before = partner.link_down_count;
+      link_cycles($urandom_range(5, 200));
+      fork
+        pulse_link_reset(4);
+        pulse_hreset(2);
+      join
+      ahb.read(A_CTRL, data);
+      if (data != CTRL_RESET) fail($sformatf("both resets: CTRL %08h after reset", data));
+      wait_link_up();
+      if (partner.link_down_count == downs_before) fail("both resets: the far end did not see the block go down");
+    end
+    drain();
+
+    // link reset swept over a CTRL transfer: the link domain must end with the last value written
+    values[0] = 32'h0001_0040;
+    values[1] = 32'h0002_0050;
+    traffic(1, 30, 6);
+    for (int k = 0; k < 14; k++) begin
+      @(posedge hclk);
+      ahb.write(A_CTRL, values[k % 2]);
+      hclk_cycles(k);
+      pulse_link_reset(4);
+      wait_link_up();
+      reg_expect(A_CTRL, values[k % 2], 32'hFFFF_FFFF, "CTRL after link reset");
+      hclk_cycles(25);
+      stop_traffic();
+      probe_ctrl(int'(values[k % 2][15:0]), int'(values[k % 2][19:16]), $sformatf("CTRL sweep %0d", k));
+      traffic(1, 30, 6);
+    end
+
+    // hresetn swept over a CTRL transfer: the link domain falls back to the reset value
+    for (int k = 0; k < 6; k++) begin
+      @(posedge hclk);
+      ahb.write(A_CTRL, values[k % 2]);
+      hclk_cycles(k);
+      pulse_hreset(2);
+      ahb.read(A_CTRL, data);
+      if (data != CTRL_RESET) fail($sformatf("CTRL %08h after hresetn", data));
+    end
+    drain();
+    set_ctrl(200, 2);
+    probe_ctrl(200, 2, "CTRL after write following the hresetn sweep");
+
+    // hresetn swept over an event crossing: reported once, never lost
+    for (int k = 0; k < 28; k++) hresetn_over_event(k);
+
+    // link reset swept over an event crossing
+    for (int k = 0; k < 52; k += 2) link_reset_over_event(k);
+    traffic(1, 10, 4);
+    link_cycles(200);
+    drain();
+    if (first_cycle_checks < 20) fail($sformatf("only %0d first cycles after a link reset were checked", first_cycle_checks));
+  endtask
+
+  // an RX_ERROR event and an hresetn k hclk cycles after its cause
+  task automatic hresetn_over_event(int k);
+    int flip_cycle;
+    bit seen_before;
+    logic [31:0] status;
+    wait_quiet();
+    reg_write(A_IRQ_ENABLE, 32'h1F);
+    reg_write(A_IRQ_STATUS, 32'h1F);
+    hclk_cycles(4);
+    if (ahb_irq !== 1'b0) fail("event sweep: ahb_irq high after clearing");
+    hit_block_receiver();
+    while (down_channel.flip_count != 0) @(posedge hclk);
+    hclk_cycles(k);
+    // the bit counts as delivered if ahb_irq shows it just before hresetn falls
+    @(posedge hclk);
+    #0.05;
+    seen_before = ahb_irq === 1'b1;
+    #0.05 hresetn = 0;
+    hclk_cycles(2);
+    #0.1 hresetn = 1;
+    hclk_cycles(IRQ_WAIT_HCLK + 8);
+    reg_read(A_IRQ_STATUS, status);
+    if (seen_before && status[IRQ_RX_ERROR]) fail($sformatf("event sweep %0d: RX_ERROR reported again after hresetn", k));
+    if (!seen_before && !status[IRQ_RX_ERROR])
+      fail($sformatf("event sweep %0d: RX_ERROR lost across hresetn", k));
+    if (status[IRQ_RX_ERROR]) clear_irq(32'h1F);
+    hclk_cycles(40);
+    reg_read(A_IRQ_STATUS, status);
+    if (status[IRQ_RX_ERROR]) fail($sformatf("event sweep %0d: RX_ERROR set twice", k));
+  endtask
+
+  task automatic link_reset_over_event(int k);
+    logic [31:0] status;
+    int bursts;
+    bit recorded;
+    wait_quiet();
+    reg_write(A_IRQ_ENABLE, 32'h1F);
+    reg_write(A_IRQ_STATUS, 32'h1F);
+    hclk_cycles(4);
+    bursts = monitor.sr_bursts;
+    hit_block_receiver();
+    while (down_channel.flip_count != 0) @(posedge link_clk);
+    link_cycles(k);
+    recorded = monitor.sr_bursts != bursts;
+    pulse_link_reset(4);
+    wait_link_up();
+    hclk_cycles(IRQ_WAIT_HCLK + 8);
+    reg_read(A_IRQ_STATUS, status);
+    if (recorded && !status[IRQ_RX_ERROR])
+      fail($sformatf("link reset %0d cycles after an error: RX_ERROR lost though the block had sent its StartRetry", k));
+    if (!status[IRQ_LINK_UP]) fail($sformatf("link reset sweep %0d: LINK_UP not reported after re-initialization", k));
+    clear_irq(32'h1F);
+    hclk_cycles(40);
+    reg_read(A_IRQ_STATUS, status);
+    if (status != 0) fail($sformatf("link reset %0d cycles after an error: IRQ_STATUS %08h set again after clearing", k, status));
+  endtask
+
+  // ---------------------------------------------------------------- registers
+
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic [31:0] status;
+
+    // reset values with the link domain held in reset
+    link_rst_n = 0;
+    hresetn = 0;
+    hclk_cycles(4);
+    @(posedge hclk);
+    #0.1 hresetn = 1;
+    hclk_cycles(30);
+    reg_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    reg_expect(A_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL reset value");
+    reg_expect(A_STATUS, 32'h8, 32'hFFFF_FFFF, "STATUS with the link domain in reset");
+    reg_expect(A_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS reset value");
+    reg_expect(A_IRQ_ENABLE, 0, 32'hFFFF_FFFF, "IRQ_ENABLE reset value");
+    reg_expect(A_CREDITS, 0, 32'hFFFF_FFFF, "CREDITS reset value");
+    reg_expect(A_RX_ERRORS, 0, 32'hFFFF_FFFF, "RX_ERRORS reset value");
+    reg_expect(A_REPLAYS, 0, 32'hFFFF_FFFF, "REPLAYS reset value");
+    if (ahb_irq !== 1'b0) fail("ahb_irq high after reset");
+
+    // read-only registers ignore writes, unused bits read zero
+    reg_write(A_ID, 32'h1234_5678);
+    reg_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    reg_write(A_STATUS, 32'hFFFF_FFFF);
+    reg_write(A_CREDITS, 32'hFFFF_FFFF);
+    reg_write(A_RX_ERRORS, 32'hFFFF_FFFF);
+    reg_write(A_REPLAYS, 32'hFFFF_FFFF);
+    reg_expect(A_STATUS, 32'h8, 32'hFFFF_FFFF, "STATUS after a write");
+    reg_expect(A_CREDITS, 0, 32'hFFFF_FFFF, "CREDITS after a write");
+    reg_expect(A_RX_ERRORS, 0, 32'hFFFF_FFFF, "RX_ERRORS after a write");
+    reg_expect(A_REPLAYS, 0, 32'hFFFF_FFFF, "REPLAYS after a write");
+    reg_write(A_CTRL, 32'hFFFF_FFFF);
+    reg_expect(A_CTRL, 32'h000F_FFFF, 32'hFFFF_FFFF, "CTRL unused bits");
+    reg_write(A_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(A_IRQ_ENABLE, 32'h1F, 32'hFFFF_FFFF, "IRQ_ENABLE unused bits");
+    reg_write(A_IRQ_ENABLE, 0);
+    reg_write(A_IRQ_STATUS, 32'hFFFF_FFFF);
+    reg_expect(A_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS after writing ones with nothing set");
+
+    // a read in the transfer right after a write returns the new value
+    @(posedge hclk);
+    ahb.write_then_read(A_CTRL, 32'h0003_0123, A_CTRL, data);
+    if (data != 32'h0003_0123) fail($sformatf("CTRL read right after its write returned %08h", data));
+    @(posedge hclk);
+    ahb.write_then_read(A_IRQ_ENABLE, 32'h0000_0015, A_IRQ_ENABLE, data);
+    if (data != 32'h15) fail($sformatf("IRQ_ENABLE read right after its write returned %08h", data));
+
+    // ERROR responses and no effect
+    reg_write(A_CTRL, 32'h0002_0100);
+    reg_error(1, A_CTRL, 3'd0, "byte write");
+    reg_error(1, A_CTRL, 3'd1, "halfword write");
+    reg_error(1, A_CTRL, 3'd3, "doubleword write");
+    reg_error(0, A_CTRL, 3'd1, "halfword read");
+    reg_error(1, 12'h020, 3'd2, "write to an unmapped address");
+    reg_error(0, 12'h020, 3'd2, "read of an unmapped address");
+    reg_error(0, 12'hFFC, 3'd2, "read of the last address");
+    reg_error(1, 12'h006, 3'd2, "misaligned write");
+    reg_error(1, 12'h005, 3'd2, "misaligned word write");
+    reg_expect(A_CTRL, 32'h0002_0100, 32'hFFFF_FFFF, "CTRL after refused writes");
+    reg_write(A_IRQ_ENABLE, 0);
+
+    // transfers the slave must ignore: not selected, then BUSY
+    @(posedge hclk);
+    ahb.raw_cycle(0, 2'b10, 1, A_CTRL, 32'h0001_0077);
+    ahb.raw_cycle(1, 2'b01, 1, A_CTRL, 32'h0001_0077);
+    ahb.raw_cycle(0, 2'b00, 0, A_CTRL, 32'h0001_0077);
+    if (ahb.sampled_hresp !== 1'b0 || ahb.sampled_hready !== 1'b1) fail("AHB: response to a BUSY or unselected transfer");
+    ahb.raw_cycle(0, 2'b00, 0, A_CTRL, 32'h0);
+    reg_expect(A_CTRL, 32'h0002_0100, 32'hFFFF_FFFF, "CTRL after BUSY and unselected writes");
+
+    // bring the link up with interrupts enabled and the bus idle
+    reg_write(A_IRQ_ENABLE, 32'h1F);
+    reg_write(A_CTRL, CTRL_RESET);
+    @(posedge link_clk);
+    #0.1 link_rst_n = 1;
+    link_cycles(6);
+    #0.1 phy_up = 1;
+    wait_link_up();
+    expect_irq_rise(EVENT_LINK_UP, "LINK_UP");
+    if (irq_rise_during_transfer != 0) fail("ahb_irq rose only during a transfer");
+    reg_read(A_IRQ_STATUS, status);
+    if (status != 32'h1) fail($sformatf("IRQ_STATUS %08h after link-up, expected LINK_UP alone", status));
+    reg_expect(A_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS with the link up");
+    expect_credits_idle("CREDITS with the link up");
+
+    // W1C: writing zero leaves the bit, writing one clears it and ahb_irq follows
+    reg_write(A_IRQ_STATUS, 32'h1E);
+    reg_expect(A_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF, "IRQ_STATUS after writing ones to clear bits");
+    reg_write(A_IRQ_STATUS, 32'h1);
+    @(posedge hclk);
+    #0.05;
+    if (irq_previous !== 1'b0) fail("ahb_irq still high in the cycle after its IRQ_STATUS bit was cleared");
+    reg_expect(A_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after W1C");
+
+    // each cause, raised with the bus idle
+    irq_cause_checks();
+
+    // traffic and counters
+    traffic(1, 20, 4);
+    link_cycles(500);
+    drain();
+    expect_credits_idle("CREDITS after traffic");
+
+    // CTRL values that act as the minimum, reloaded after a link reset after even and odd write counts
+    set_ctrl(10, 0);
+    reg_expect(A_CTRL, 32'h0000_000A, 32'hFFFF_FFFF, "CTRL small values");
+    probe_ctrl(64, 1, "CTRL timeout below 64 and limit 0");
+    for (int writes = 2; writes <= 3; writes++) begin
+      for (int i = 0; i < writes; i++) reg_write(A_CTRL, i == writes - 1 ? 32'h0002_0060 + 32'(writes) : 32'h0005_0300);
+      pulse_link_reset(4);
+      wait_link_up();
+      hclk_cycles(25);
+      probe_ctrl(32'h60 + writes, 2, $sformatf("CTRL after link reset after %0d writes", writes));
+    end
+    reg_write(A_IRQ_STATUS, 32'h1F);
+    reg_write(A_IRQ_ENABLE, 32'h0);
+    hclk_cycles(4);
+    if (ahb_irq !== 1'b0) fail("ahb_irq high with IRQ_ENABLE zero");
+  endtask
+
+  // LINK_UP, LINK_DOWN, RX_ERROR, LINK_FAILED and REPLAY, each with the bus idle
+  task automatic irq_cause_checks();
+    logic [31:0] status;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+
+    reg_read(A_RX_ERRORS, count_before);
+    hit_block_receiver();
+    expect_irq_rise(EVENT_RX_ERROR, "RX_ERROR");
+    wait_quiet();
+    reg_read(A_IRQ_STATUS, status);
+    if (status != (32'h1 << IRQ_RX_ERROR)) fail($sformatf("IRQ_STATUS %08h after one receive error", status));
+    clear_irq(status);
+    hclk_cycles(IRQ_WAIT_HCLK);
+    reg_read(A_RX_ERRORS, count_after);
+    if (count_after != count_before + 1) fail($sformatf("RX_ERRORS %0d after one error, was %0d", count_after, count_before));
+    reg_expect(A_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS after clearing RX_ERROR");
+
+    reg_read(A_REPLAYS, count_before);
+    hit_partner_receiver();
+    expect_irq_rise(EVENT_REPLAY, "REPLAY");
+    wait_quiet();
+    reg_read(A_IRQ_STATUS, status);
+    if (status != (32'h1 << IRQ_REPLAY)) fail($sformatf("IRQ_STATUS %08h after one replay", status));
+    clear_irq(status);
+    hclk_cycles(IRQ_WAIT_HCLK);
+    reg_read(A_REPLAYS, count_after);
+    if (count_after != count_before + 1) fail($sformatf("REPLAYS %0d after one request, was %0d", count_after, count_before));
+    reg_expect(A_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS after clearing REPLAY");
+
+    // far end reset: LINK_DOWN, then LINK_UP
+    partner.reset_link();
+    down_channel.resync();
+    expect_irq_rise(EVENT_LINK_DOWN, "LINK_DOWN");
+    wait_link_up();
+    hclk_cycles(IRQ_WAIT_HCLK);
+    reg_read(A_IRQ_STATUS, status);
+    if (status != ((32'h1 << IRQ_LINK_DOWN) | (32'h1 << IRQ_LINK_UP)))
+      fail($sformatf("IRQ_STATUS %08h after a far-end reset", status));
+    clear_irq(status);
+
+    // retries run out: LINK_FAILED with RX_ERROR and LINK_DOWN, then LINK_UP
+    set_ctrl(300, 2);
+    hclk_cycles(IRQ_WAIT_HCLK);
+    up_channel.erase_mask = 1 << K_SR;
+    up_channel.erase_count = -1;
+    hit_block_receiver();
+    expect_irq_rise(EVENT_RX_ERROR, "RX_ERROR before LINK_FAILED");
+    hclk_cycles(60);
+    reg_expect(A_STATUS, 32'h3, 32'hFFFF_FFFF, "STATUS in error abort");
+    clear_irq(32'h1 << IRQ_RX_ERROR);
+    hclk_cycles(4);
+    if (ahb_irq !== 1'b0) fail("ahb_irq high after clearing RX_ERROR");
+    expect_irq_rise(EVENT_LINK_DOWN, "LINK_FAILED");
+    up_channel.erase_count = 0;
+    wait_link_up();
+    hclk_cycles(IRQ_WAIT_HCLK);
+    reg_read(A_IRQ_STATUS, status);
+    if (status != ((32'h1 << IRQ_LINK_FAILED) | (32'h1 << IRQ_LINK_DOWN) | (32'h1 << IRQ_LINK_UP)))
+      fail($sformatf("IRQ_STATUS %08h after retries ran out", status));
+    clear_irq(status);
+    set_ctrl(32'h400, 7);
+    hclk_cycles(40);
+    reg_expect(A_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS after the causes");
+  endtask
+
+  // ---------------------------------------------------------------- flow control
+
+  task automatic test_backpressure();
+    int sent_flits;
+    int stored;
+    bring_up();
+
+    // the block's input buffer fills while the transaction layer stalls
+    agent.ready_mode = 0;
+    partner.gen_enable = 1;
+    link_cycles(400);
+    if (partner.credits >= 9 && partner.source.size() != 0 && partner.credits >= int'(partner.source[0].len))
+      fail($sformatf("backpressure: far end still has %0d credits with tl_rx stalled", partner.credits));
+    stored = phobos_scoreboard::outstanding(DIR_RX);
+    if (tl_rx_valid == 0) fail("backpressure: nothing presented at tl_rx with a full buffer");
+    if (monitor.zero_groups_run < 100) fail("backpressure: the block is not idle with a full buffer");
+    if (256 - partner.credits < 247) fail($sformatf("backpressure: only %0d flits stored", 256 - partner.credits));
+    link_cycles(300);
+    agent.ready_mode = 1;
+    link_cycles(400);
+    partner.gen_enable = 0;
+    drain();
+
+    // one way, far past the buffer size, each way in turn (tokens come back in TRETs)
+    partner.gen_enable = 1;
+    partner.gen_left = 400;
+    link_cycles(1200);
+    drain();
+    agent.gen_enable = 1;
+    agent.gen_left = 400;
+    link_cycles(1200);
+    drain();
+
+    // random stalls at tl_rx
+    agent.ready_mode = 2;
+    agent.ready_pct = 30;
+    traffic(1);
+    link_cycles(1500);
+    agent.ready_mode = 1;
+    drain();
+
+    // the far end drains slowly: credits near zero with mixed lengths
+    partner.drain_rate = 1;
+    partner.drain_stall_pct = 60;
+    partner.max_buffer_flits = 0;
+    agent.gen_enable = 1;
+    agent.gen_left = -1;
+    link_cycles(2500);
+    if (partner.max_buffer_flits < 248)
+      fail($sformatf("backpressure: the far end buffer reached only %0d flits", partner.max_buffer_flits));
+    partner.drain_rate = 4;
+    partner.drain_stall_pct = 0;
+    drain();
+    expect_no_partner_errors("backpressure");
+    expect_no_loss("backpressure");
+    if (monitor.sr_flits != 0) fail("backpressure: the block requested a retry without any injected error");
+    expect_credits_idle("CREDITS after backpressure");
+  endtask
+
+  // ---------------------------------------------------------------- power-up
+
+  task automatic test_powerup();
+    logic [31:0] status;
+    link_rst_n = 0;
+    hresetn = 0;
+    phy_up = 0;
+    link_cycles(10);
+    @(posedge link_clk);
+    #0.1 link_rst_n = 1;
+    link_cycles(5);
+    @(posedge hclk);
+    #0.1 hresetn = 1;
+    agent.gen_enable = 1;
+    agent.gen_left = 5;
+    link_cycles(300);
+    if (tl_tx_ready !== 1'b0) fail("power-up: tl_tx_ready high with the PHY untrained");
+    if (tl_rx_valid !== 4'b0000) fail("power-up: tl_rx_valid set with the PHY untrained");
+    if (ahb_irq !== 1'b0) fail("power-up: ahb_irq high");
+    if (agent.tx_taken_flits != 0) fail("power-up: tl_tx taken before the link is up");
+    if (phy_tx_data !== {384'b0, init_flit(1'b0)}) fail("power-up: the block does not send INIT with FLAG_A = 0 while untrained");
+    @(posedge link_clk);
+    #0.1 phy_up = 1;
+    wait_link_up();
+    traffic(1, 20, 6);
+    link_cycles(1500);
+    drain();
+    expect_no_partner_errors("power-up");
+    expect_no_loss("power-up");
+    reg_read(A_IRQ_STATUS, status);
+    if (status != 32'h1) fail($sformatf("power-up: IRQ_STATUS %08h, expected LINK_UP", status));
+    reg_expect(A_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after power-up");
+
+    // hclk stopped: traffic and a replay each way with the reset CTRL
+    hclk_running = 0;
+    traffic(1, 20, 6);
+    link_cycles(300);
+    hit_block_receiver();
+    wait_quiet();
+    hit_partner_receiver();
+    wait_quiet();
+    link_cycles(300);
+    drain();
+    hclk_running = 1;
+    hclk_cycles(IRQ_WAIT_HCLK);
+    reg_read(A_IRQ_STATUS, status);
+    if (status != ((32'h1 << IRQ_LINK_UP) | (32'h1 << IRQ_RX_ERROR) | (32'h1 << IRQ_REPLAY)))
+      fail($sformatf("IRQ_STATUS %08h for events recorded while hclk was stopped", status));
+    expect_no_loss("hclk stopped");
+  endtask
+
+  // ---------------------------------------------------------------- interrupts and resets of one side
+
+  task automatic test_irq();
+    logic [31:0] status;
+    logic [31:0] data;
+    bring_up();
+    reg_write(A_IRQ_STATUS, 32'h1F);
+    reg_write(A_IRQ_ENABLE, 32'h1F);
+    hclk_cycles(8);
+    irq_cause_checks();
+
+    // a config write while the link domain is in reset
+    reg_write(A_IRQ_ENABLE, 32'h1F);
+    @(posedge link_clk);
+    #0.1 link_rst_n = 0;
+    note_clear();
+    phobos_scoreboard::mark_lossy();
+    link_cycles(6);
+    reg_write(A_CTRL, 32'h0002_0070);
+    reg_expect(A_STATUS, 32'h8, 32'hFFFF_FFFF, "STATUS with the link domain in reset");
+    reg_expect(A_CREDITS, 0, 32'hFFFF_FFFF, "CREDITS with the link domain in reset");
+    link_cycles(20);
+    @(posedge link_clk);
+    #0.1 link_rst_n = 1;
+    wait_link_up();
+    hclk_cycles(25);
+    probe_ctrl(32'h70, 2, "CTRL written during link reset");
+    reg_read(A_IRQ_STATUS, status);
+    clear_irq(status);
+
+    // a link event while hresetn is low is reported after it ends
+    @(posedge hclk);
+    #0.1 hresetn = 0;
+    hit_block_receiver();
+    wait_quiet();
+    @(posedge hclk);
+    #0.1 hresetn = 1;
+    ahb.read(A_IRQ_ENABLE, data);
+    if (data != 0) fail("IRQ_ENABLE not reset by hresetn");
+    hclk_cycles(IRQ_WAIT_HCLK);
+    reg_read(A_IRQ_STATUS, status);
+    if (status != (32'h1 << IRQ_RX_ERROR))
+      fail($sformatf("IRQ_STATUS %08h after an error recorded during hresetn, expected RX_ERROR alone", status));
+    clear_irq(status);
+
+    // clearing in the cycle of the event: the bit may only stay set
+    reg_write(A_IRQ_ENABLE, 32'h1F);
+    for (int k = 0; k < 24; k++) w1c_race(k);
+
+    // C5: a StartRetry with the transmit side idle, a lone AHB read with the bus idle
+    stop_traffic();
+    link_cycles(100);
+    hit_partner_receiver();
+    wait_quiet();
+    if (partner.rx_abort) fail("StartRetry with the transmit side idle: the far end stays in error abort");
+    hclk_cycles(50);
+    reg_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "lone read");
+    hclk_cycles(50);
+    reg_expect(A_STATUS, 32'h1, 32'hFFFF_FFFF, "lone read of STATUS");
+    traffic(1, 20, 4);
+    link_cycles(400);
+    drain();
+  endtask
+
+  // write 1 to RX_ERROR around the cycle its event arrives
+  task automatic w1c_race(int k);
+    logic [31:0] status;
+    bit seen;
+    int start;
+    wait_quiet();
+    reg_write(A_IRQ_STATUS, 32'h1F);
+    hclk_cycles(4);
+    hit_block_receiver();
+    while (down_channel.flip_count != 0) @(posedge hclk);
+    hclk_cycles(k);
+    @(posedge hclk);
+    ahb.raw_cycle(1, 2'b10, 1, A_IRQ_STATUS, 32'h0);
+    #0.05;
+    seen = irq_previous === 1'b1;
+    ahb.raw_cycle(0, 2'b00, 0, A_IRQ_STATUS, 32'h1 << IRQ_RX_ERROR);
+    #0.05;
+    seen = seen || irq_previous === 1'b1;
+    hclk_cycles(IRQ_WAIT_HCLK + 8);
+    reg_read(A_IRQ_STATUS, status);
+    if (!seen && !status[IRQ_RX_ERROR]) fail($sformatf("W1C race %0d: RX_ERROR lost", k));
+    if (status[IRQ_RX_ERROR]) clear_irq(32'h1F);
+  endtask
+
+  // R5 and R6: each reset alone after even and odd counts of config writes and error events
+  task automatic test_reset_cfg();
+    logic [31:0] data;
+    logic [31:0] status;
+    bring_up();
+    traffic(1, 30, 6);
+
+    // an AHB write and a read in the first cycle after hresetn
+    @(posedge hclk);
+    #0.1 hresetn = 0;
+    hclk_cycles(2);
+    #0.1 hresetn = 1;
+    ahb.write_then_read(A_CTRL, 32'h0001_0123, A_CTRL, data);
+    if (data != 32'h0001_0123) fail($sformatf("CTRL %08h after a write in the first cycle after hresetn", data));
+    @(posedge hclk);
+    #0.1 hresetn = 0;
+    hclk_cycles(2);
+    #0.1 hresetn = 1;
+    ahb.read(A_CTRL, data);
+    if (data != CTRL_RESET) fail($sformatf("CTRL %08h read in the first cycle after hresetn", data));
+
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int which = 0; which < 2; which++) begin
+        int writes;
+        logic [31:0] value;
+        writes = 2 + parity;
+        value = 32'h0002_0080 + 32'(parity * 16 + which * 8);
+        for (int i = 0; i < writes; i++) reg_write(A_CTRL, i == writes - 1 ? value : 32'h0006_0200 + 32'(i));
+        reg_write(A_IRQ_ENABLE, 32'h1F);
+        reg_write(A_IRQ_STATUS, 32'h1F);
+        for (int e = 0; e < writes; e++) begin
+          hit_block_receiver();
+          wait_quiet();
+        end
+        hclk_cycles(IRQ_WAIT_HCLK);
+        reg_read(A_IRQ_STATUS, status);
+        if (status != (32'h1 << IRQ_RX_ERROR)) fail($sformatf("IRQ_STATUS %08h after %0d errors", status, writes));
+        if (which == 0) begin
+          pulse_link_reset(4);
+          wait_link_up();
+          hclk_cycles(IRQ_WAIT_HCLK + 5);
+          reg_expect(A_CTRL, value, 32'hFFFF_FFFF, "CTRL after link reset");
+          reg_expect(A_IRQ_ENABLE, 32'h1F, 32'hFFFF_FFFF, "IRQ_ENABLE after link reset");
+          reg_read(A_IRQ_STATUS, status);
+          if (!status[IRQ_RX_ERROR] || !status[IRQ_LINK_UP] || status[IRQ_LINK_FAILED] || status[IRQ_REPLAY])
+            fail($sformatf("IRQ_STATUS %08h after link reset", status));
+          reg_expect(A_RX_ERRORS, 0, 32'hFFFF_FFFF, "RX_ERRORS after link reset");
+          clear_irq(32'h1F);
+          hclk_cycles(60);
+          reg_expect(A_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS after clearing, link reset");
+          stop_traffic();
+          probe_ctrl(int'(value[15:0]), int'(value[19:16]), "CTRL reloaded after link reset");
+          traffic(1, 30, 6);
+        end else begin
+          pulse_hreset(2);
+          hclk_cycles(IRQ_WAIT_HCLK + 5);
+          reg_expect(A_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after hresetn");
+          reg_expect(A_IRQ_ENABLE, 0, 32'hFFFF_FFFF, "IRQ_ENABLE after hresetn");
+          reg_expect(A_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS after hresetn");
+          reg_read(A_RX_ERRORS, data);
+          if (data != 32'(writes) * (parity + 1) && data == 0) fail("RX_ERRORS lost its link-domain value after hresetn");
+          hclk_cycles(60);
+          reg_expect(A_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS a while after hresetn");
+          if (ahb_irq !== 1'b0) fail("ahb_irq after hresetn");
+          // the link domain runs with the reset CTRL: first retry burst 1024 cycles after the error
+          stop_traffic();
+          probe_reset_ctrl();
+          traffic(1, 30, 6);
+          reg_write(A_IRQ_ENABLE, 32'h1F);
+          hit_block_receiver();
+          wait_quiet();
+          hclk_cycles(IRQ_WAIT_HCLK);
+          reg_read(A_IRQ_STATUS, status);
+          if (status != (32'h1 << IRQ_RX_ERROR)) fail($sformatf("IRQ_STATUS %08h for an error after hresetn", status));
+          clear_irq(32'h1F);
+        end
+      end
+    end
+    drain();
+  endtask
+
+  // the reset RETRY_TIMEOUT of 1024: two lost bursts, then the far end answers
+  task automatic probe_reset_ctrl();
+    int first_burst;
+    wait_quiet();
+    first_burst = monitor.burst_cycles.size();
+    up_channel.erase_mask = 1 << K_SR;
+    up_channel.erase_count = 8;
+    hit_block_receiver();
+    while (monitor.burst_cycles.size() < first_burst + 3) begin
+      @(posedge link_clk);
+      if (monitor.burst_cycles.size() == first_burst && int'(cycle) > watchdog_cycles - 10) fail("no retry burst");
+    end
+    for (int i = first_burst + 1; i < first_burst + 3; i++)
+      if (monitor.burst_cycles[i] - monitor.burst_cycles[i-1] < 1022 || monitor.burst_cycles[i] - monitor.burst_cycles[i-1] > 1036)
+        fail($sformatf("reset CTRL: bursts %0d cycles apart, expected 1024",
+                       monitor.burst_cycles[i] - monitor.burst_cycles[i-1]));
+    wait_quiet();
+  endtask
+
+  // ---------------------------------------------------------------- cases C1 and C3
+
+  task automatic test_overflow();
+    packet_t p;
+    int downs_before;
+    logic [31:0] data;
+    bring_up();
+
+    // C1: 256 flits stored and unread, then a TRET bent into a 9-flit header
+    agent.ready_mode = 0;
+    for (int i = 0; i < 32; i++) begin
+      p = make_packet(32'h4100_0000 | 32'(i), 8, DIR_RX);
+      partner.add_packet(p);
+    end
+    link_cycles(200);
+    if (partner.credits != 0) fail($sformatf("C1: far end has %0d credits after 256 flits", partner.credits));
+    agent.gen_enable = 1;
+    agent.gen_gap_pct = 50;
+    agent.gen_gap_cycles = 4;
+    partner.gen_enable = 1;
+    down_channel.xor_mask_kinds = 1 << K_TRET;
+    down_channel.xor_pattern = '0;
+    down_channel.xor_pattern[3] = 1'b1;
+    down_channel.xor_pattern[10] = 1'b1;
+    down_channel.xor_pattern[14] = 1'b1;
+    down_channel.xor_count = 1;
+    begin
+      int start;
+      start = int'(cycle);
+      while (down_channel.xor_count != 0) begin
+        @(posedge link_clk);
+        if (int'(cycle) - start > 3000) fail("C1: the far end sent no TRET");
+      end
+    end
+    link_cycles(40);
+    if (monitor.sr_flits == 0) fail("C1: the block did not enter error abort on a header it has no room for");
+    link_cycles(300);
+    agent.ready_mode = 1;
+    link_cycles(500);
+    drain();
+    expect_no_loss("C1");
+
+    // C3: the block reset with a nearly full buffer, then the far end reset with its buffer nearly full
+    agent.ready_mode = 0;
+    partner.gen_enable = 1;
+    agent.gen_enable = 1;
+    agent.gen_gap_pct = 0;
+    link_cycles(300);
+    pulse_link_reset(4);
+    agent.ready_mode = 1;
+    wait_link_up();
+    link_cycles(400);
+    drain();
+    expect_credits_idle("C3: CREDITS after the block's reset");
+    if (partner.credits != 256) fail($sformatf("C3: far end credits %0d after re-initialization", partner.credits));
+    partner.drain_rate = 0;
+    traffic(1);
+    link_cycles(300);
+    downs_before = partner.link_down_count;
+    partner.reset_link();
+    down_channel.resync();
+    partner.drain_rate = 4;
+    wait_link_up();
+    link_cycles(600);
+    drain();
+    if (partner.tokens_owed != 0 || partner.buffer_flits != 0)
+      fail($sformatf("C3: far end owes %0d tokens with %0d flits buffered", partner.tokens_owed, partner.buffer_flits));
+    expect_credits_idle("C3: CREDITS after the far end's reset");
+    reg_expect(A_STATUS, 32'h1, 32'hFFFF_FFFF, "C3: STATUS");
+    if (partner.rx_seq_errors != 0) fail("C3: sequence error after re-initialization");
+  endtask
+
+  // ---------------------------------------------------------------- cases C2 and C5
+
+  task automatic test_retry_corner();
+    int delivered_before;
+    bring_up();
+    traffic(1, 30, 4);
+    link_cycles(200);
+
+    // C2: the far end's timer fires just before the ClearErrorAbort arrives, with traffic and with NULLs between
+    for (int t = 4; t <= 30; t += 2) begin
+      partner.timeout_floor = 1;
+      partner.retry_timeout = t;
+      hit_partner_receiver();
+      wait_quiet();
+      link_cycles(40);
+    end
+    stop_traffic();
+    link_cycles(200);
+    for (int t = 4; t <= 30; t += 3) begin
+      agent.gen_enable = 1;
+      agent.gen_left = 3;
+      link_cycles(4);
+      hit_partner_receiver();
+      wait_quiet();
+      link_cycles(40);
+    end
+    partner.timeout_floor = 64;
+    partner.retry_timeout = 1024;
+
+    // C5: StartRetry group with the block's transmit side idle
+    stop_traffic();
+    drain();
+    repeat (4) begin
+      hit_partner_receiver();
+      wait_quiet();
+      if (partner.rx_abort) fail("C5: far end still in error abort");
+    end
+    // a lone packet each way with the other side idle
+    repeat (8) begin
+      partner.gen_enable = 1;
+      partner.gen_left = 1;
+      link_cycles(60);
+      agent.gen_enable = 1;
+      agent.gen_left = 1;
+      link_cycles(60);
+    end
+    drain();
+    expect_no_loss("retry corner");
+  endtask
+
+  // ---------------------------------------------------------------- run
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    debug = $test$plusargs("debug");
+    explore = $test$plusargs("explore");
+    void'($urandom(seed));
+    case (test)
+      "workload": watchdog_cycles = 12000;
+      "idle": watchdog_cycles = 12000;
+      default: watchdog_cycles = 200000;
+    endcase
+    case (test)
+      "workload":     test_workload();
+      "idle":         test_idle();
+      "latency":      test_latency();
+      "replay":       test_replay();
+      "resets":       test_resets();
+      "ahb":          test_ahb();
+      "backpressure": test_backpressure();
+      "powerup":      test_powerup();
+      "irq":          test_irq();
+      "reset_cfg":    test_reset_cfg();
+      "overflow":     test_overflow();
+      "retry_corner": test_retry_corner();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule

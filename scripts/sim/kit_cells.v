@@ -1,0 +1,26 @@
+// Four-state models of the ASAP7 cells that the RTL instantiates
+
+module ICGx2_ASAP7_75t_L (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latch;
+
+  // transparent while the clock is low
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+module AO22x2_ASAP7_75t_L (Y, A1, A2, B1, B2);
+  output Y;
+  input A1, A2, B1, B2;
+  assign Y = (A1 & A2) | (B1 & B2);
+endmodule
+
+module INVx2_ASAP7_75t_L (Y, A);
+  output Y;
+  input A;
+  assign Y = ~A;
+endmodule

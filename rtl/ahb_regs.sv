@@ -206,6 +206,7 @@ module ahb_regs (
   // interrupts
   logic [4:0] irq_status_q;
   logic [4:0] irq_status_kept;
+  logic [4:0] irq_status_next;
   logic [4:0] link_lost;
   logic       irq_q;
 
@@ -214,14 +215,16 @@ module ahb_regs (
   assign link_lost = {3'd0, link_reset_sync & copy_link_up_q, 1'b0};
 
   assign irq_status_kept = irq_status_q & ~(write_irq_status ? ahb_hwdata[4:0] : 5'd0);
+  assign irq_status_next = irq_status_kept | (status_capture ? snapshot_events : 5'd0) | link_lost;
 
+  // ahb_irq is loaded from the next values, so it changes at the same edge as IRQ_STATUS.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       irq_status_q <= 5'd0;
       irq_q <= 1'b0;
     end else begin
-      irq_status_q <= irq_status_kept | (status_capture ? snapshot_events : 5'd0) | link_lost;
-      irq_q <= |(irq_status_q & irq_enable_q);
+      irq_status_q <= irq_status_next;
+      irq_q <= |(irq_status_next & irq_enable_next);
     end
   end
 

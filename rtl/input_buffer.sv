@@ -8,6 +8,7 @@ module input_buffer (
   input  logic         read_clk,
   input  logic         rst,
   input  logic         clear,
+  input  logic         link_up,
 
   input  logic [3:0]   checked_write,
   input  logic [511:0] checked_data,
@@ -89,9 +90,22 @@ module input_buffer (
   assign readable = commit_ptr - read_ptr;
   assign read_count = (readable >= 9'd4) ? 3'd4 : readable[2:0];
 
+  // Packets that follow the far end's last INIT are taken before link_up rises, and the last
+  // INIT group we issue leaves phy_tx_data three cycles after it does. Reads wait two cycles
+  // after link_up, so no flit is at tl_rx while an INIT group is still at the PHY.
+  logic [1:0] up_delay;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      up_delay <= 2'b00;
+    end else begin
+      up_delay <= {up_delay[0] & link_up, link_up};
+    end
+  end
+
   // The read latches of the macros hold a group until the next read, so a read is issued
   // only when that group is sure to move on at the same edge.
-  assign read_issue = (readable != 9'd0) & (!read_valid | !skid_valid | !output_valid);
+  assign read_issue = (readable != 9'd0) & up_delay[1] & (!read_valid | !skid_valid | !output_valid);
 
   for (genvar bank = 0; bank < 4; bank++) begin : gen_read
     logic [1:0] offset;

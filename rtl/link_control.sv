@@ -18,6 +18,7 @@ module link_control (
   input  logic [3:0]  cfg_retry_limit,
 
   output logic        link_up,
+  output logic        receive_up,
   output logic        link_clear,
   output logic        send_init,
   output logic        init_seen,
@@ -41,6 +42,7 @@ module link_control (
   logic [15:0] timer_q;
   logic [3:0]  attempts_q;
   logic        event_up_q;
+  logic        event_down_q;
   logic        event_failed_q;
 
   // retry limits
@@ -59,13 +61,27 @@ module link_control (
   // INIT guard
   // INIT flits from before a reset or a clear of our own may still be on the wire, and
   // right after link-up the far end may still be sending INIT with FLAG_A = 1, so for
-  // INIT_GUARD cycles after each of these we act on no received INIT of that kind.
+  // INIT_GUARD cycles after each of these we act on no received INIT of that kind. A clear
+  // that the far end asks for ends the guard left from link-up, since the INIT flits that
+  // follow are the far end's new ones.
   logic [8:0] guard_q;
   logic       guarded;
   logic       late_init_set;
 
   assign guarded = guard_q != 9'd0;
   assign late_init_set = up_q & ~guarded & rx_init_set;
+
+  // Receive side up
+  // The far end may send its first packets in the group right after the INIT that brings us
+  // up, which reaches rx_check while link_up is still two cycles away. So the receive side is
+  // up already in the cycle of that INIT's report and in the cycle of go_up. If training drops
+  // in between, go_up never comes, and we clear what the receive side may have taken.
+  logic up_pending;
+  logic up_pending_q;
+  logic up_missed;
+
+  assign up_pending = ~up_q & ~clear_q & ~guarded & phy_trained & init_seen_q & init_set_sent_q & rx_init_set;
+  assign up_missed = up_pending_q & ~up_q & ~go_up;
 
   // link state changes
   logic go_up;
@@ -77,8 +93,10 @@ module link_control (
   assign go_down = up_q & (~phy_trained | rx_init_clear | late_init_set | retry_failed);
 
   always_ff @(posedge clk) begin
-    if (rst | own_clear | go_up) begin
+    if (rst | own_clear | up_missed | go_up) begin
       guard_q <= INIT_GUARD;
+    end else if (go_down) begin
+      guard_q <= 9'd0;
     end else if (guarded) begin
       guard_q <= guard_q - 9'd1;
     end
@@ -87,15 +105,19 @@ module link_control (
   always_ff @(posedge clk) begin
     if (rst) begin
       up_q <= 1'b0;
+      up_pending_q <= 1'b0;
       clear_q <= 1'b0;
       send_init_q <= 1'b1;
       event_up_q <= 1'b0;
+      event_down_q <= 1'b0;
       event_failed_q <= 1'b0;
     end else begin
       up_q <= (up_q & ~go_down) | go_up;
-      clear_q <= go_down;
+      up_pending_q <= up_pending;
+      clear_q <= go_down | up_missed;
       send_init_q <= (~up_q & ~go_up) | go_down;
       event_up_q <= go_up;
+      event_down_q <= go_down;
       event_failed_q <= retry_failed;
     end
   end
@@ -139,7 +161,7 @@ module link_control (
   // burst cut short. A burst that finishes after error abort has ended starts no timer.
   // Nothing is kept while the link is down.
   always_ff @(posedge clk) begin
-    if (rst | ~up_q | go_down) begin
+    if (rst | ~(up_q | go_up) | go_down) begin
       retry_request_q <= 1'b0;
       timer_running_q <= 1'b0;
       timer_q <= 16'd0;
@@ -170,13 +192,13 @@ module link_control (
   end
 
   assign link_up = up_q;
+  assign receive_up = up_q | go_up | up_pending;
   assign link_clear = clear_q;
   assign send_init = send_init_q;
   assign init_seen = init_seen_q;
   assign send_start_retry = retry_request_q;
   assign event_link_up = event_up_q;
-  // every clear leaves the up state
-  assign event_link_down = clear_q;
+  assign event_link_down = event_down_q;
   assign event_link_failed = event_failed_q;
 
 endmodule

@@ -76,6 +76,7 @@ module phobos_ll #(
 
   // link state from link_control
   logic link_up;
+  logic receive_up;
   logic link_clear;
   logic send_init;
   logic init_seen;
@@ -208,7 +209,7 @@ module phobos_ll #(
     .gclk                (rx_clk),
     .rst                 (link_rst),
     .clear               (link_clear),
-    .link_up             (link_up),
+    .receive_up          (receive_up),
     .framed_data         (framed_data),
     .framed_crc_term     (framed_crc_term),
     .framed_packet       (framed_packet),
@@ -249,6 +250,7 @@ module phobos_ll #(
     .read_clk            (read_clk),
     .rst                 (link_rst),
     .clear               (link_clear),
+    .link_up             (link_up),
     .checked_write       (checked_write),
     .checked_data        (checked_data),
     .checked_write_count (checked_write_count),
@@ -279,6 +281,7 @@ module phobos_ll #(
     .cfg_retry_timeout  (cfg_retry_timeout),
     .cfg_retry_limit    (cfg_retry_limit),
     .link_up            (link_up),
+    .receive_up         (receive_up),
     .link_clear         (link_clear),
     .send_init          (send_init),
     .init_seen          (init_seen),
@@ -309,6 +312,7 @@ module phobos_ll #(
   logic [3:0]   replay_header;
   logic [3:0]   replay_tail;
   logic         replay_request;
+  logic         request_waiting;
   logic         replay_busy;
   logic         replay_stopping;
   logic         tx_stamper_busy;
@@ -366,6 +370,7 @@ module phobos_ll #(
     .replay_busy      (replay_busy),
     .replay_stopping  (replay_stopping),
     .replay_request   (replay_request),
+    .request_waiting  (request_waiting),
     .stamped_data     (stamped_data),
     .stamped_valid    (stamped_valid),
     .stamped_header   (stamped_header),
@@ -394,6 +399,7 @@ module phobos_ll #(
     .start_retry     (rx_start_retry),
     .start_retry_ptr (rx_start_retry_ptr),
     .replay_request  (replay_request),
+    .request_waiting (request_waiting),
     .replay_data     (replay_data),
     .replay_group    (replay_group),
     .replay_valid    (replay_valid),

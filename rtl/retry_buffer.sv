@@ -2,8 +2,8 @@
 // a replay reads the kept packets back four flits per cycle. Flit address a lives in bank a mod 4,
 // row a div 4, so a write rotates the kept lanes onto the banks from the write pointer and a replay
 // read rotates them back into the replay register. There the stream is framed again, which marks
-// the tails for the new RRP and CRC and lets a request that arrives during a replay stop the stream
-// at the end of its open packet.
+// the tails for the new RRP and CRC and lets a request that waits during a replay stop the stream
+// at the end of its open packet, so that the replay restarts from the new pointer.
 module retry_buffer #(
   parameter int TAIL_SLOTS = 4
 ) (
@@ -21,6 +21,7 @@ module retry_buffer #(
   input  logic         start_retry,
   input  logic [9:0]   start_retry_ptr,
   input  logic         replay_request,
+  input  logic         request_waiting,
 
   output logic [511:0] replay_data,
   output logic         replay_group,
@@ -246,7 +247,7 @@ module retry_buffer #(
         read_ptr_q <= read_more ? read_ptr_q + 11'd4 : write_ptr_q;
       end
       replay_busy_q <= replay_busy_next;
-      stopping_q <= replay_busy_next & ((stopping_q & ~replay_request) | start_retry);
+      stopping_q <= replay_busy_next & ((stopping_q & ~replay_request) | request_waiting);
       read_lanes_q <= drop ? 4'b0000 : read_lanes;
       read_rotate_q <= read_ptr_q[1:0];
       group_lanes_q <= drop ? 4'b0000 : read_lanes_q;

@@ -8,7 +8,7 @@ module rx_check (
   input  logic         gclk,
   input  logic         rst,
   input  logic         clear,
-  input  logic         link_up,
+  input  logic         receive_up,
 
   input  logic [511:0] framed_data,
   input  logic [127:0] framed_crc_term,
@@ -223,11 +223,11 @@ module rx_check (
 
     if (lane == 0) begin : gen_first
       assign writes_before = 3'd0;
-      assign eligible[0] = link_up & !error_abort;
+      assign eligible[0] = receive_up & !error_abort;
       assign clean[0] = 1'b1;
     end else begin : gen_next
       assign writes_before = stage_write_prefix[3*lane-3 +: 3];
-      assign eligible[lane] = link_up & (!error_abort | (|stage_resume[lane-1:0]));
+      assign eligible[lane] = receive_up & (!error_abort | (|stage_resume[lane-1:0]));
       assign clean[lane] = !(|hit[lane-1:0]);
     end
 
@@ -287,7 +287,7 @@ module rx_check (
   // INIT flits count in any lane while down or in error abort
   logic [3:0] init_recognized;
 
-  assign init_recognized = stage_init & (~{4{link_up}} | ~(eligible & clean) | stage_header);
+  assign init_recognized = stage_init & (~{4{receive_up}} | ~(eligible & clean) | stage_header);
 
   // error abort and sequence state
   always_ff @(posedge clk) begin
@@ -297,7 +297,7 @@ module rx_check (
       last_seq <= 3'd0;
       last_frp <= 10'd0;
     end else begin
-      error_abort <= link_up & ((error_abort & !(|stage_resume)) | (|hit));
+      error_abort <= receive_up & ((error_abort & !(|stage_resume)) | (|hit));
       error_event <= |hit;
       if (sequenced_found) begin
         last_seq <= sequenced_seq;

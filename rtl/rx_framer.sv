@@ -83,6 +83,7 @@ module rx_framer #(
   logic [3:0]   decoded_clear_abort;
   logic [3:0]   decoded_init;
   logic [3:0]   decoded_breaker;
+  logic [3:0]   decoded_long;
   logic         decoded_nonzero;
 
   for (genvar lane = 0; lane < 4; lane++) begin : gen_decode
@@ -132,6 +133,7 @@ module rx_framer #(
       decoded_clear_abort[lane] <= single_good & (command == CMD_IRTRY) & flit[FLAG_B_BIT];
       decoded_init[lane] <= single_good & (command == CMD_INIT);
       decoded_breaker[lane] <= single_good & !is_null & !((command == CMD_IRTRY) & flit[FLAG_A_BIT]);
+      decoded_long[lane] <= transaction_command & length_ok & (lng != 4'd1);
     end
   end
 
@@ -272,7 +274,10 @@ module rx_framer #(
 
   // StartRetry runs
   // A run also ends after RUN_GAP groups without a StartRetry flit, so a burst that the far
-  // end repeats after its timeout over an idle link is a new request.
+  // end repeats after its timeout over an idle link is a new request. The CRC of a packet of
+  // two or more flits is known only at its tail, two stages on, so we let its header end the
+  // run. A corrupted long packet then ends a run as well, which at worst serves a repeated
+  // burst once more, and the receiver rejects the packets it has already accepted.
   localparam logic [3:0] RUN_GAP = 4'd8;
 
   logic       in_run;
@@ -291,7 +296,7 @@ module rx_framer #(
     logic breaker_flit;
 
     assign start_retry_flit = phy_trained & decoded_start_retry[lane];
-    assign breaker_flit = phy_trained & decoded_breaker[lane];
+    assign breaker_flit = phy_trained & (decoded_breaker[lane] | (lane_start[lane] & decoded_long[lane]));
     assign run[lane+1] = start_retry_flit | (run[lane] & !breaker_flit);
     assign recognized[lane] = link_up & start_retry_flit & (error_abort | lane_start[lane]);
     assign request[lane] = recognized[lane] & !run[lane];

@@ -148,9 +148,7 @@ module tx_crc (
     end
   end
 
-  // The link domain is in reset from the cycle in which rst rises, one edge before the
-  // register clears.
-  assign phy_tx_data = phy_data_q & {512{~rst}};
+  assign phy_tx_data = phy_data_q;
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin

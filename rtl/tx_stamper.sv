@@ -3,7 +3,8 @@
 // input register to the check register, where the credit loop runs and a skid register keeps the
 // rest of a split group, then to the issue register and to the stamped register, which holds SEQ
 // and FRP. On a replay request we finish the open packet, send the ClearErrorAbort burst and leave
-// the output to the retry buffer until the replay is done.
+// the output to the retry buffer until the replay is done. The rest of a packet that was open at
+// tl_tx when the link was cleared is taken and dropped at the port.
 module tx_stamper #(
   parameter int TAIL_SLOTS = 4
 ) (
@@ -37,6 +38,7 @@ module tx_stamper #(
   input  logic         replay_busy,
   input  logic         replay_stopping,
   output logic         replay_request,
+  output logic         request_waiting,
 
   output logic [511:0] stamped_data,
   output logic [3:0]   stamped_valid,
@@ -69,6 +71,47 @@ module tx_stamper #(
     return flit;
   endfunction
 
+  // Packet open at tl_tx
+  // We follow the packets as the transaction layer offers them. A clear drops whatever we hold,
+  // so a packet still open after the group taken in the clear cycle loses its remaining flits,
+  // which we take and drop until the next flit with its start mark.
+  logic       port_take;
+  logic       port_open_q;
+  logic       port_open_next;
+  logic       dropping_q;
+  logic [3:0] port_start;
+  logic [3:0] port_start_seen;
+  logic [3:0] port_keep;
+
+  assign port_take = ready_q & (|tl_tx_valid);
+  assign port_start = tl_tx_valid & tl_tx_sop;
+  assign port_start_seen = {|port_start, |port_start[2:0], |port_start[1:0], port_start[0]};
+  assign port_keep = tl_tx_valid & (dropping_q ? port_start_seen : 4'b1111);
+
+  // the last flit taken decides
+  always_comb begin
+    port_open_next = port_open_q;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (port_take & tl_tx_valid[lane]) begin
+        port_open_next = ~tl_tx_eop[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_open_q <= 1'b0;
+      dropping_q <= 1'b0;
+    end else begin
+      port_open_q <= port_open_next;
+      if (clear) begin
+        dropping_q <= port_open_next;
+      end else if (ready_q & (|port_start)) begin
+        dropping_q <= 1'b0;
+      end
+    end
+  end
+
   // Transaction input register
   logic [511:0] port_data_q;
   logic [3:0]   port_valid_q;
@@ -80,7 +123,7 @@ module tx_stamper #(
     if (rst | clear | ~link_up) begin
       port_valid_q <= '0;
     end else if (ready_q) begin
-      port_valid_q <= tl_tx_valid;
+      port_valid_q <= port_keep;
     end
   end
 
@@ -528,10 +571,9 @@ module tx_stamper #(
   end
 
   // Outputs
-  // The link domain is in reset from the cycle in which rst rises, one edge before the
-  // registers clear.
-  assign tl_tx_ready = ready_q & ~rst;
+  assign tl_tx_ready = ready_q;
   assign replay_request = replay_request_q;
+  assign request_waiting = request_now;
   assign stamped_data = stamped_data_q;
   assign stamped_valid = stamped_valid_q;
   assign stamped_header = stamped_header_q;

@@ -21,7 +21,7 @@ test or run that covers it. Bench runs are named by their plusargs
      - high
      - Power-up with both resets low, the PHY untrained and no AHB traffic. The coarse gates never open, so the synchronous reset reaches no gated flop, SEQ and FRP start at random values and tl_tx_ready and tl_rx_valid come out of reset unknown.
      - Every gate is forced open while its domain's reset is asserted, and the minimum reset length covers the synchronizer, the gate latches and one cycle of reset.
-     - Bench run test=review (power-up case), the X checks in every run, and the four-state reset simulation.
+     - Bench run test=powerup, the X checks in every run, and the four-state reset simulation (scripts/reset_x_sim.py).
    * - R2
      - high
      - tl_rx_ready held low until 256 committed flits fill the input buffer. The gates close, the frozen output group is taken again every cycle when tl_rx_ready rises, and no token is returned, so the link deadlocks.
@@ -36,54 +36,94 @@ test or run that covers it. Bench runs are named by their plusargs
      - high
      - The host waits for ahb_irq with the bus idle, but the interrupt logic sits behind the access-only gate, so ahb_irq never rises.
      - The hclk side of every crossing, the interrupt logic, ahb_irq and the gate enables are on the ungated hclk branch.
-     - Bench run test=ahb (each cause raised with the bus idle).
+     - Bench run test=irq (each cause raised with the bus idle, timed against its event).
    * - R5
      - medium
      - Two config writes, then link_rst_n alone. With toggles, the link copy returns to defaults and nothing reloads. After one link error, hresetn alone raises a stale interrupt.
      - The crossings are four-phase handshakes. The link side pulls CTRL continuously, and events travel once in status snapshots.
-     - Bench runs test=ahb and test=resets (each reset alone after an even and an odd number of writes and events).
+     - Bench runs test=reset_cfg and test=resets (each reset alone after an even and an odd number of writes and events).
    * - R6
      - medium
      - hresetn rises and a write is driven at once. A reset synchronizer on hresetn still resets the interface for two cycles, so the write is lost.
      - hresetn is deasserted synchronously to hclk, used directly and timed as an AHB input.
-     - Bench run test=resets (write and read in the first cycle after hresetn).
+     - Bench run test=reset_cfg (write and read in the first cycle after hresetn).
    * - R7
      - high
      - The 80 ps skew rule allows port registers 50 ps from the mean arrival, but sign-off holds them to 44 ps. An input reaching a macro pin unregistered makes an early-clocked macro a port register.
      - Port registers stay within 35 ps of the mean arrival at every corner, and every input is registered before a macro pin or a gate enable.
-     - Project skew script after CTS and on the routed design, and sign-off's clocks check (first full pass).
+     - scripts/check_clocks.py after CTS and on the routed design, and sign-off's clocks check. Open: the first tree put a port register 49 ps from the mean at SS.
    * - R8
      - medium
      - An RVT tree through the mux and two gate levels reaches a flop at 376 ps at SS against 350 ps.
      - The link_clk tree is LVT with a stage budget of about 330 ps.
-     - Project insertion-delay script after CTS and on the routed design (first full pass).
+     - scripts/check_clocks.py after CTS and on the routed design. Open: the first tree reached 450 ps at SS.
    * - R9
      - low
      - The pins of fakeregfile_64x64 are all on one edge, so only two of four input-buffer columns can face any one channel.
      - Two mirrored pairs, each facing its own channel of about 14 um.
-     - Floorplan run with the congestion map at global route, and the floorplan check of macro orientation in CI.
+     - scripts/check_floorplan.py in CI (macro orientation and channels), and the first global route, which had no overflow.
    * - C1
      - high
      - The transaction layer stalls with 256 flits unread. A burst error turns a TRET header into a 9-flit transaction header, whose flits are written before its tail is checked and overwrite unread flits, which are later delivered as good.
      - Every flit write is checked against the free space. A write that would pass it is suppressed and the receiver enters error abort.
-     - Bench run test=review (case C1), and the reference model tests.
+     - Bench run test=overflow (case C1), and the reference-model tests, which fail on a model without the check.
    * - C2
      - high
      - A repeated StartRetry after a completed replay makes the far end replay eight packets that were already accepted. Their CRC and SEQ are good, so they are delivered twice.
      - The receiver also checks each packet's FRP against the last good FRP plus the packet's length, and treats a mismatch as a sequence error.
-     - Bench run test=review (case C2), the message model, and the reference model tests.
+     - Bench run test=retry_corner (timer sweep), the message model, and the reference-model tests, which fail on a model without the FRP check.
    * - C3
      - high
      - One end is reset in mid-traffic. Credits, sequence numbers and retry pointers on the two ends no longer agree, and no command tells the other end to re-initialize.
      - A link initialization handshake with INIT flits. An INIT with FLAG_A = 0 received while the link is up clears the link at that end too.
-     - Bench runs test=resets and test=review (case C3), and the message model.
+     - Bench runs test=overflow (each end reset with nearly full buffers) and test=resets, and the message model's reset configuration.
    * - C4
      - medium
      - A config write toggles the request while the link domain is in reset. The link side realigns its last-seen bit to the new value and never acknowledges, so AHB hangs waiting for the reload.
      - Four-phase handshakes replace the toggles, and AHB never waits for the link domain.
-     - Bench runs test=resets and test=review (case C4).
+     - Bench runs test=irq (case C4) and test=resets.
    * - C5
      - medium
      - A StartRetry group inserted with the transmit side idle, or a lone response on the read side, stops inside the block because every listed gate condition is false.
      - Every stage behind a coarse gate has a valid bit on the ungated clock, and the gate stays open while any is set.
-     - Bench run test=review (case C5).
+     - Bench runs test=irq and test=retry_corner (case C5).
+   * - M1
+     - high
+     - One end is reset while INIT flits with FLAG_A = 1 from the far end's own initialization are still on the wire. It takes them as an answer and comes up, while the far end, already up, never clears. Found by the message model.
+     - The block ignores received INIT flits for INIT_GUARD (256) cycles after a reset or a clear of its own.
+     - The message model's reset configuration, and the reference-model guard tests, which fail with the guard off.
+   * - M2
+     - low
+     - With all 1,024 retry places in use, an RRP equal to the oldest kept address reads as nothing acknowledged although every packet was. Found by the message model at a small size.
+     - The retry buffer holds at most 1,023 flits.
+     - The message model, and the CREDITS checks of bench runs test=idle and test=ahb.
+   * - M3
+     - high
+     - On an idle link the far end repeats its StartRetry burst after its timeout with only NULL flits between, so the run never ends, no repeat is served and the link fails. Found by the message model.
+     - A run also ends after 8 cycles without a StartRetry flit.
+     - Bench run test=retry_corner, the message model, and the reference-model test that fails with the gap rule off.
+   * - M4
+     - high
+     - The single INIT with FLAG_A = 1 that brings one end up is corrupted. The far end stays down and drops everything, and the end that is up ignores its INIT flits, so neither moves. Found by the message model.
+     - An INIT with FLAG_A = 1 received while up, after INIT_GUARD cycles from link-up, clears the link and restarts at step 3.
+     - The message model's return-to-idle configuration, and a reference-model test.
+   * - M5
+     - medium
+     - While down, a block holds an INIT with FLAG_A = 1 from before a far-end reset and comes up on it, pairing with a session that no longer exists. Found by the message model.
+     - An INIT with FLAG_A = 0 received while down cancels an earlier one with FLAG_A = 1.
+     - Open: the message model as run covers this case with an assumption on the guard instead of the rule, and no bench run is aimed at it.
+   * - M6
+     - medium
+     - With a single transaction input register and a registered tl_tx_ready, a 9-flit packet taken just before a StartRetry delays the first replayed flit to cycle 13. Found by the pipeline model.
+     - The transmit input has a skid register, so an open packet is finished without a bubble.
+     - The pipeline model (worst 11 cycles), and the replay-latency figure of bench run test=replay.
+   * - B1
+     - high
+     - The far end sends a packet in the group right after its last INIT. It reached the checker two cycles before link_up, lost its header and left a headless fragment at tl_rx. Found by the testbench.
+     - The receiver takes packets from the cycle in which the link comes up, and the read side waits two cycles after link-up.
+     - Bench run test=overflow with seeds 2, 3 and 5.
+   * - B2
+     - high
+     - The link clears with a packet open at tl_tx. The block sent the rest of the packet with no header and replayed the fragment forever. Found by the testbench.
+     - The rest of a packet open at a clear is taken and dropped up to the next start mark.
+     - Bench run test=overflow.

@@ -168,3 +168,176 @@ clean-flow:
 # An OpenROAD session with the flow's settings, for debugging: make run-openroad SCRIPT=file.tcl
 run-openroad:
 	$(OPENROAD_RUN) $(SCRIPT)
+
+# Project test command (CI): the bench under sign-off, the model tests, the flow through
+# global placement with its checks, and the early sign-off run on the stitched database
+SIGNOFF_CONFIG := signoff/phobos_ll.toml
+SIGNOFF_OUT := build/signoff
+CI_SIGNOFF_ONLY ?= lock,design,bench
+
+.PHONY: ci ci-bench ci-model ci-early model
+
+ci: ci-bench ci-model ci-flow ci-early
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY) --out $(SIGNOFF_OUT)/bench -j $(NUM_THREADS)
+
+ci-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests
+
+ci-early: $(STITCH_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(STITCH_DB) --out $(SIGNOFF_OUT)/early -j $(NUM_THREADS)
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model THREADS=2
+
+# Own checks beside sign-off: scan shift, reset X, cell mix and idle power. They take the
+# routed database once it exists and the placed one until then, or another by name:
+# make check-scan SCAN_CHECK_DB=build/flow/stitch/stitched.odb
+FINAL_DB := build/flow/final/$(TOP).odb
+CHECKS_OUT := build/checks
+CHECK_THREADS ?= 4
+CHECKS_DB ?= $(if $(wildcard $(FINAL_DB)),$(FINAL_DB),$(PLACED_DB))
+SCAN_CHECK_DB ?= $(CHECKS_DB)
+SCAN_CHECK_NETLIST ?=
+X_CHECK_RTL_ROOT ?= .
+CELLS_CHECK_DB ?= $(CHECKS_DB)
+POWER_CHECK_DB ?= $(CHECKS_DB)
+POWER_CHECK_NETLIST ?=
+POWER_SPEF ?=
+POWER_CHECK_ARGS ?=
+
+.PHONY: check-scan check-x check-cells check-power
+
+check-scan:
+	$(call run,$(CHECKS_OUT)/scan.log,$(PYTHON) scripts/scan_shift_sim.py --db $(SCAN_CHECK_DB) --chains $(CHAINS) \
+	  $(if $(SCAN_CHECK_NETLIST),--netlist $(SCAN_CHECK_NETLIST)) --out $(CHECKS_OUT)/scan --threads $(CHECK_THREADS))
+
+check-x:
+	$(call run,$(CHECKS_OUT)/reset_x.log,$(PYTHON) scripts/reset_x_sim.py --rtl-root $(X_CHECK_RTL_ROOT) --out $(CHECKS_OUT)/reset_x)
+
+check-cells:
+	$(call run,$(CHECKS_OUT)/cells.log,$(PYTHON) scripts/cell_mix.py --db $(CELLS_CHECK_DB) --out $(CHECKS_OUT)/cells)
+
+check-power:
+	$(call run,$(CHECKS_OUT)/power.log,$(PYTHON) scripts/power_ratio.py --db $(POWER_CHECK_DB) \
+	  $(if $(POWER_CHECK_NETLIST),--netlist $(POWER_CHECK_NETLIST)) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	  --out $(CHECKS_OUT)/power --threads $(CHECK_THREADS) $(POWER_CHECK_ARGS))
+
+# clock trees, offsets and repair
+CTS_DIR := $(FLOW_DIR)/cts
+CTS_TREE_DB := $(CTS_DIR)/tree.odb
+CTS_DB := $(CTS_DIR)/cts.odb
+CLOCK_OFFSETS := constraints/clock_offsets.csv
+export CTS_DIR CTS_TREE_DB CTS_DB CLOCK_OFFSETS
+export CTS_ROOT_BUFFER CTS_BRANCH_BUFFER CTS_GATE_CELL CTS_BRANCH_SIZE CTS_TILE_GRID CTS_TAP_BUFFER CTS_FINE_GATE_CELL CTS_TAP_SIZE CTS_TAP_MIN CTS_TAP_SPAN_UM CTS_LEAF_BUFFER CTS_LEAF_SPAN_UM
+export CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TRUNK_BUFFER CTS_MACRO_BUFFER
+export CTS_MACRO_FEEDS CTS_MACRO_ROUNDS CTS_MACRO_TOLERANCE_PS CTS_SETUP_MARGIN_PS CTS_HOLD_MARGIN_PS
+
+CTS_INPUTS := $(PLACED_DB) $(OPENROAD_COMMON) flow/cts.tcl $(SDC_FUNC) $(CLOCK_OFFSETS)
+CTS_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_ROOT_BUFFER CTS_BRANCH_BUFFER CTS_GATE_CELL CTS_BRANCH_SIZE CTS_TILE_GRID \
+  CTS_TAP_BUFFER CTS_FINE_GATE_CELL CTS_TAP_SIZE CTS_TAP_MIN CTS_TAP_SPAN_UM CTS_LEAF_BUFFER CTS_LEAF_SPAN_UM CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TRUNK_BUFFER \
+  CTS_MACRO_BUFFER CTS_MACRO_FEEDS CTS_MACRO_ROUNDS CTS_MACRO_TOLERANCE_PS NUM_THREADS
+CTS_REPAIR_INPUTS := $(CTS_TREE_DB) $(OPENROAD_COMMON) flow/cts_repair.tcl $(SDC_FUNC)
+CTS_REPAIR_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_SETUP_MARGIN_PS CTS_HOLD_MARGIN_PS NUM_THREADS
+
+.PHONY: cts cts-tree check-clocks
+
+cts-tree: $(CTS_TREE_DB)
+cts: $(CTS_DB)
+
+$(CTS_DIR)/tree.stamp: $(PLACED_DB) FORCE
+	$(call stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
+
+$(CTS_TREE_DB): $(CTS_DIR)/tree.stamp
+	$(call run,$(CTS_DIR)/tree.log,$(OPENROAD_RUN) flow/cts.tcl)
+
+$(CTS_DIR)/stamp: $(CTS_TREE_DB) FORCE
+	$(call stamp,$(CTS_REPAIR_INPUTS),$(CTS_REPAIR_SETTINGS))
+
+$(CTS_DB): $(CTS_DIR)/stamp
+	$(call run,$(CTS_DIR)/cts.log,$(OPENROAD_RUN) flow/cts_repair.tcl)
+
+# Clock checks on a database, one openroad session a corner:
+# make check-clocks CLOCK_CHECK_DB=build/flow/cts/cts.odb [CLOCK_CHECK_SPEF_ss=... CLOCK_CHECK_SPEF_ff=...]
+CLOCK_CHECK_DB ?= $(CTS_DB)
+CLOCK_CHECK_DIR = $(FLOW_DIR)/clocks/$(basename $(notdir $(CLOCK_CHECK_DB)))
+CLOCK_CHECK_SPEF_ss ?=
+CLOCK_CHECK_SPEF_ff ?=
+
+check-clocks:
+	@mkdir -p $(CLOCK_CHECK_DIR)
+	$(call run,$(CLOCK_CHECK_DIR)/arrivals_ss.log,ARRIVAL_DB=$(CLOCK_CHECK_DB) ARRIVAL_CORNER=ss ARRIVAL_SPEF=$(CLOCK_CHECK_SPEF_ss) \
+	  ARRIVAL_OUT=$(CLOCK_CHECK_DIR)/arrivals_ss.csv $(OPENROAD_RUN) scripts/clock_arrivals.tcl)
+	$(call run,$(CLOCK_CHECK_DIR)/arrivals_ff.log,ARRIVAL_DB=$(CLOCK_CHECK_DB) ARRIVAL_CORNER=ff ARRIVAL_SPEF=$(CLOCK_CHECK_SPEF_ff) \
+	  ARRIVAL_OUT=$(CLOCK_CHECK_DIR)/arrivals_ff.csv $(OPENROAD_RUN) scripts/clock_arrivals.tcl)
+	$(PYTHON) scripts/check_clocks.py --ss $(CLOCK_CHECK_DIR)/arrivals_ss.csv --ff $(CLOCK_CHECK_DIR)/arrivals_ff.csv \
+	  --offsets $(CLOCK_OFFSETS) | tee $(CLOCK_CHECK_DIR)/check_clocks.txt
+
+# global route
+GRT_DIR := $(FLOW_DIR)/global_route
+GRT_DB := $(GRT_DIR)/global_route.odb
+export GRT_DIR GRT_DB GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS
+GRT_INPUTS := $(CTS_DB) $(OPENROAD_COMMON) flow/global_route.tcl $(SDC_FUNC)
+GRT_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS NUM_THREADS
+
+.PHONY: global_route
+global_route: $(GRT_DB)
+
+$(GRT_DIR)/stamp: $(CTS_DB) FORCE
+	$(call stamp,$(GRT_INPUTS),$(GRT_SETTINGS))
+
+$(GRT_DB): $(GRT_DIR)/stamp
+	$(call run,$(GRT_DIR)/global_route.log,$(OPENROAD_RUN) flow/global_route.tcl)
+
+# detailed route
+DRT_DIR := $(FLOW_DIR)/route
+DRT_DB := $(DRT_DIR)/route.odb
+export DRT_DIR DRT_DB DRT_END_ITERATION
+DRT_INPUTS := $(GRT_DB) $(OPENROAD_COMMON) flow/detail_route.tcl $(SDC_FUNC)
+DRT_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER DRT_END_ITERATION NUM_THREADS
+
+.PHONY: route
+route: $(DRT_DB)
+
+$(DRT_DIR)/stamp: $(GRT_DB) FORCE
+	$(call stamp,$(DRT_INPUTS),$(DRT_SETTINGS))
+
+$(DRT_DB): $(DRT_DIR)/stamp
+	$(call run,$(DRT_DIR)/route.log,$(OPENROAD_RUN) flow/detail_route.tcl)
+
+# fill, extraction, final views and GDS
+FINAL_DIR := $(FLOW_DIR)/final
+FINAL_ODB := $(FINAL_DIR)/$(TOP).odb
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+FINAL_VERILOG := $(FINAL_DIR)/$(TOP).v
+FINAL_SPEF := $(FINAL_DIR)/$(TOP).spef
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+FINAL_LYT := $(FINAL_DIR)/$(TOP).lyt
+export FINAL_DIR FINAL_ODB FINAL_DEF FINAL_VERILOG FINAL_SPEF FILL_CELLS FINAL_REMOVE_CELLS
+FINAL_INPUTS := $(DRT_DB) $(OPENROAD_COMMON) flow/final.tcl $(SDC_FUNC)
+FINAL_SETTINGS := FILL_CELLS FINAL_REMOVE_CELLS NUM_THREADS
+GDS_LEFS = $(IMAGE_LEFS)
+GDS_CELLS = $(foreach vt,$(subst VT,,$(SYNTH_VT)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TEMPLATE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+ORFS_UTIL = $(PLATFORM_DIR)/../../util
+
+.PHONY: final
+final: $(FINAL_GDS)
+
+$(FINAL_DIR)/stamp: $(DRT_DB) FORCE
+	$(call stamp,$(FINAL_INPUTS),$(FINAL_SETTINGS))
+
+$(FINAL_ODB) $(FINAL_DEF) $(FINAL_VERILOG) &: $(FINAL_DIR)/stamp
+	$(call run,$(FINAL_DIR)/final.log,$(OPENROAD_RUN) flow/final.tcl)
+
+# The technology file names its LEFs relative to the DEF's folder, or the GDS loses its
+# vias. The macros have no GDS and stay empty cells (GDS_ALLOW_EMPTY).
+$(FINAL_GDS): $(FINAL_DEF)
+	$(PYTHON) $(ORFS_UTIL)/generate_klayout_tech.py --template $(KLAYOUT_TEMPLATE) --output $(FINAL_LYT) \
+	  --lef-files $(GDS_LEFS) --reference-dir $(FINAL_DIR)
+	$(call run,$(FINAL_DIR)/gds.log,GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(FINAL_DEF) \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$(FINAL_GDS) -rd tech_file=$(FINAL_LYT) -rd layer_map= \
+	  -r $(ORFS_UTIL)/def2stream.py)
+	@! grep -q '^\[ERROR\]' $(FINAL_DIR)/gds.log

@@ -79,12 +79,12 @@ module link_control (
   logic up_pending;
   logic up_pending_q;
   logic up_missed;
+  logic go_up;
 
   assign up_pending = ~up_q & ~clear_q & ~guarded & phy_trained & init_seen_q & init_set_sent_q & rx_init_set;
   assign up_missed = up_pending_q & ~up_q & ~go_up;
 
   // link state changes
-  logic go_up;
   logic go_down;
   logic own_clear;
 

@@ -75,6 +75,7 @@ module tx_stamper #(
   // We follow the packets as the transaction layer offers them. A clear drops whatever we hold,
   // so a packet still open after the group taken in the clear cycle loses its remaining flits,
   // which we take and drop until the next flit with its start mark.
+  logic       ready_q;
   logic       port_take;
   logic       port_open_q;
   logic       port_open_next;
@@ -117,7 +118,6 @@ module tx_stamper #(
   logic [3:0]   port_valid_q;
   logic [3:0]   port_sop_q;
   logic [3:0]   port_eop_q;
-  logic         ready_q;
 
   always_ff @(posedge clk) begin
     if (rst | clear | ~link_up) begin

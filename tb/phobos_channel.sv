@@ -17,6 +17,8 @@ module phobos_channel
   int     flip_count = 0;
   int     flip_skip = 0;
   int     flip_bits = 1;
+  int     flip_arm_kind = -1;
+  bit     flip_armed = 0;
   int     erase_mask = 0;
   int     erase_count = 0;
   int     xor_mask_kinds = 0;
@@ -56,13 +58,19 @@ module phobos_channel
   function automatic void clear_injection();
     flip_count = 0;
     flip_skip = 0;
+    flip_arm_kind = -1;
+    flip_armed = 0;
     erase_count = 0;
     xor_count = 0;
     burst_groups = 0;
     random_per_mille = 0;
   endfunction
 
-  function automatic void inject(inout logic [511:0] group, inout tag_t [3:0] tags);
+  // the group in flight is kept at module level: Verilator drops the write-back of a wide inout argument here
+  logic [511:0] group;
+  tag_t [3:0]   tags;
+
+  function automatic void inject();
     flit_t f;
     bit burst;
     burst = burst_groups > 0;
@@ -81,18 +89,25 @@ module phobos_channel
         f ^= xor_pattern;
         xor_count--;
         tags[lane].corrupt = 1;
-      end else if (flip_count > 0 && kind_in(flip_mask, tags[lane])) begin
+      end else if (flip_count > 0 && (flip_arm_kind < 0 || flip_armed) && kind_in(flip_mask, tags[lane])) begin
         if (flip_skip > 0) flip_skip--;
         else begin
           f = flip(f, flip_bits);
           flip_count--;
           tags[lane].corrupt = 1;
+          if (flip_count == 0) begin
+            flip_arm_kind = -1;
+            flip_armed = 0;
+          end
         end
       end else if (random_per_mille > 0 && kind_in(random_mask, tags[lane]) &&
                    $urandom_range(0, 999) < random_per_mille) begin
         f = flip(f, 1 + $urandom_range(0, 1));
         tags[lane].corrupt = 1;
       end
+      // counting of flip_skip starts after the first clean flit of the arming kind
+      if (flip_arm_kind >= 0 && !flip_armed && int'(tags[lane].kind) == flip_arm_kind && !tags[lane].corrupt)
+        flip_armed = 1;
       if (tags[lane].corrupt) begin
         corrupted++;
         last_corrupt_time = $realtime;
@@ -112,11 +127,9 @@ module phobos_channel
   end
 
   always @(posedge clk) begin
-    logic [511:0] group;
-    tag_t [3:0] tags;
     group = carry ? in_data : '0;
     parse_group(parse_state, group, tags);
-    inject(group, tags);
+    inject();
     for (int i = DELAY - 1; i > 0; i--) begin
       data_line[i] <= data_line[i-1];
       tag_line[i] <= tag_line[i-1];

@@ -8,7 +8,8 @@ module phobos_link_monitor
   input  logic         phy_up,
   input  logic [511:0] phy_tx_data,
   input  logic [511:0] phy_rx_data,
-  input  tag_t [3:0]   phy_rx_tag
+  input  tag_t [3:0]   phy_rx_tag,
+  input  logic [3:0]   tl_rx_valid
 );
 
   typedef struct packed {
@@ -34,12 +35,25 @@ module phobos_link_monitor
   realtime down_start_time = 0;
   realtime up_start_time = 0;
   realtime last_cea_time = 0;
+  realtime first_cea_time = 0;
+  int  last_cea_cycle = -1000;
   bit  tx_down = 1;
   int  tret_sent = 0;
   int  pret_sent = 0;
   int  last_sr_cycle = -1000;
   int  requests_seen = 0;
   bit  block_abort = 0;
+
+  // initialization as seen at phy_tx
+  int  down_groups = 0;
+  bit  down_first_flag = 0;
+  int  down_flag_cycle = -1;
+  int  release_cycle = -1;
+  bit  after_reset = 0;
+  int  up_cycle = -1;
+  int  last_down_groups = 0;
+  bit  rrp_known = 0;
+  logic [9:0] last_rrp = '0;
 
   // transmit framing
   int         open_start = 0;
@@ -64,10 +78,9 @@ module phobos_link_monitor
   int         last_corrupt_rx = -1000;
   int         last_run_flit = 0;
 
-  // a StartRetry after only NULL flits is one run as written; the far end model also ends a run after a quiet gap,
-  // and such repeats are counted but not required to be served
-  localparam int RUN_GAP = 4;
   int quiet_repeats = 0;
+  int boundary_new = 0;
+  int boundary_same = 0;
 
   function automatic void reset_epoch();
     log_q.delete();
@@ -78,6 +91,7 @@ module phobos_link_monitor
     pending = 0;
     run_active = 0;
     block_abort = 0;
+    rrp_known = 0;
   endfunction
 
   function automatic bit pointer_at_log_start(logic [9:0] pointer);
@@ -102,11 +116,22 @@ module phobos_link_monitor
                f_seq(last), f_frp(last), f_rrp(last), f_rtc(last), head[16], head[17]);
     if (!crc_good(p)) fail($sformatf("phy_tx: packet with CMD %0h sent with a wrong CRC", f_cmd(head)));
     if (last[95:92] != 0) fail("phy_tx: reserved tail bits set");
+
+    // RRP is the last good FRP received, so it never moves back
+    if (f_cmd(head) != CMD_INIT) begin
+      if (rrp_known && 10'(f_rrp(last) - last_rrp) >= 10'd512)
+        fail($sformatf("phy_tx: CMD %0h (flags %0d%0d) carries RRP %0d after RRP %0d was sent", f_cmd(head), head[16],
+                       head[17], f_rrp(last), last_rrp));
+      last_rrp = f_rrp(last);
+      rrp_known = 1;
+    end
     case (f_cmd(head))
       CMD_IRTRY: begin
         if (head[16]) sr_flits++;
         if (head[17]) begin
           cea_flits++;
+          if (now - last_cea_cycle > 2) first_cea_time = $realtime;
+          last_cea_cycle = now;
           last_cea_time = $realtime;
           if (pending && now > pending_cycle) pending_cea_seen = 1;
         end
@@ -214,14 +239,39 @@ module phobos_link_monitor
         tx_down = 1;
         down_start_cycle = now;
         down_start_time = $realtime;
+        down_groups = 0;
         note_clear();
+        phobos_scoreboard::mark_lossy();
+      end
+      if (down_groups == 0) begin
+        down_first_flag = group[16];
+        down_flag_cycle = -1;
+      end
+      if (group[16] && down_flag_cycle < 0) down_flag_cycle = now;
+      down_groups++;
+
+      // the block is down for certain: unread input-buffer flits are gone and nothing is presented
+      if (down_groups >= 3) begin
+        phobos_scoreboard::discard_lossy(DIR_RX);
+        if (tl_rx_valid != 0) fail("tl_rx_valid not zero while the block sends INIT groups");
+      end
+      if (debug && (down_groups < 4 || down_groups % 64 == 0))
+        $display("DBG %0d phy_tx INIT flag %0d group %0d", now, group[16], down_groups);
+
+      // after link_rst_n every INIT is ignored for INIT_GUARD cycles, so FLAG_A stays 0
+      if (group[16] && after_reset) begin
+        after_reset = 0;
+        if (now - release_cycle < INIT_GUARD - 6)
+          fail($sformatf("phy_tx: INIT with FLAG_A = 1 %0d cycles after link reset, within INIT_GUARD", now - release_cycle));
       end
       saw_init = 1;
       reset_epoch();
     end else if (tx_down && saw_init) begin
       tx_down = 0;
       saw_init = 0;
+      last_down_groups = down_groups;
       up_start_time = $realtime;
+      up_cycle = now;
     end
     if (group == '0) zero_groups_run++;
     else zero_groups_run = 0;
@@ -235,7 +285,14 @@ module phobos_link_monitor
       tag = phy_rx_tag[lane];
       f = phy_rx_data[lane*128 +: 128];
       if (int'(tag.kind) == K_SR && !tag.corrupt) begin
-        if (run_active && now - last_run_flit > RUN_GAP) quiet_repeats++;
+        // a repeat exactly at the end of the quiet gap may be counted either way by the block
+        if (run_active && now - last_run_flit > RUN_GAP) begin
+          quiet_repeats++;
+          if (now - last_run_flit == RUN_GAP + 1 && !tx_down) boundary_new++;
+          run_active = 0;
+        end else if (run_active && now - last_run_flit == RUN_GAP && !tx_down) begin
+          boundary_same++;
+        end
         if (!run_active) begin
           requests_seen++;
           if (!tx_down) begin
@@ -256,7 +313,8 @@ module phobos_link_monitor
       if (tag.corrupt) last_corrupt_rx = now;
       if (int'(tag.kind) == K_CEA && !tag.corrupt && now > last_sr_cycle) block_abort = 0;
       if (debug && tag.kind != K_NULL)
-        $display("DBG %0d phy_rx lane %0d kind %0d id %0h tail %b corrupt %b rrp %0d", now, lane, tag.kind, tag.id, tag.tail,
+        $display("DBG %0d phy_rx lane %0d kind %0d flags %0d%0d id %0h tail %b corrupt %b rrp %0d", now, lane, tag.kind,
+                 f[16], f[17], tag.id, tag.tail,
                  tag.corrupt, f_rrp(f));
     end
   endfunction
@@ -270,6 +328,9 @@ module phobos_link_monitor
       reset_epoch();
       tx_down = 1;
       saw_init = 0;
+      down_groups = 0;
+      after_reset = 1;
+      release_cycle = now + 1;
     end else if (phy_up) begin
       if ($isunknown(phy_tx_data)) fail("phy_tx_data unknown after reset");
       transmit_group(phy_tx_data, now);

@@ -24,7 +24,6 @@ module phobos_link_partner
   int gen_gap_cycles = 0;
   int gen_gap_min = 1;
   int start_skew = 0;
-  int timeout_floor = 64;
   int send_enable = 1;
 
   // observations
@@ -40,6 +39,8 @@ module phobos_link_partner
   int link_up_count = 0;
   int link_down_count = 0;
   int link_failed_count = 0;
+  int late_init_clears = 0;
+  int init_cancels = 0;
   int rx_txn_flits = 0;
   int max_buffer_flits = 0;
   string last_error;
@@ -47,6 +48,8 @@ module phobos_link_partner
   link_state_e state = DOWN_FIRST;
   bit sent_flag_a = 0;
   bit received_flag_a = 0;
+  longint init_guard_end = INIT_GUARD;
+  longint up_guard_end = 0;
 
   // receive side
   bit          rx_abort = 0;
@@ -58,7 +61,6 @@ module phobos_link_partner
   bit          retry_run = 0;
   int          last_retry_flit = 0;
 
-  localparam int RUN_GAP = 4;
   packet_t     input_buffer[$];
   int          buffer_flits = 0;
   int          head_taken = 0;
@@ -88,14 +90,14 @@ module phobos_link_partner
   int          gap_left = 0;
 
   function automatic int timeout_cycles();
-    return retry_timeout < timeout_floor ? timeout_floor : retry_timeout;
+    return retry_timeout < TIMER_MIN ? TIMER_MIN : retry_timeout;
   endfunction
 
   function automatic int limit_bursts();
     return retry_limit < 1 ? 1 : retry_limit;
   endfunction
 
-  function automatic void clear_link(link_state_e next);
+  function automatic void clear_link(link_state_e next, bit own = 0);
     if (debug) $display("DBG %0d partner clear link, state %0d -> %0d", cycle, state, next);
     if (state == UP) begin
       link_down_count++;
@@ -105,6 +107,7 @@ module phobos_link_partner
     state = next;
     sent_flag_a = 0;
     received_flag_a = 0;
+    if (own) init_guard_end = longint'(cycle) + INIT_GUARD;
     rx_abort = 0;
     open_len = 0;
     open_count = 0;
@@ -138,12 +141,13 @@ module phobos_link_partner
 
   // a reset of the far end block
   task automatic reset_link();
-    clear_link(DOWN_FIRST);
+    clear_link(DOWN_FIRST, 1);
   endtask
 
   function automatic void link_up();
     if (debug) $display("DBG %0d partner link up", cycle);
     state = UP;
+    up_guard_end = longint'(cycle) + INIT_GUARD;
     credits = 256;
     link_up_count++;
     phobos_scoreboard::mark_lossy();
@@ -188,11 +192,22 @@ module phobos_link_partner
     replay_active = 0;
   endfunction
 
-  // a burst may be split over groups with NULL gaps, so a run only ends on another good flit or after a quiet gap
+  // a run ends at another good flit, or after RUN_GAP cycles without a good StartRetry flit
   function automatic void start_retry_flit(flit_t f);
     if (!retry_run || int'(cycle) - last_retry_flit > RUN_GAP) serve_request(f_rrp(f));
     retry_run = 1;
     last_retry_flit = int'(cycle);
+  endfunction
+
+  // INIT while the link is up: FLAG_A = 0 restarts at step 2, a late FLAG_A = 1 at step 3 with it counted
+  function automatic void init_while_up(flit_t f);
+    retry_run = 0;
+    if (!f[16]) clear_link(DOWN_SEEN);
+    else if (longint'(cycle) >= up_guard_end) begin
+      late_init_clears++;
+      clear_link(DOWN_SEEN);
+      received_flag_a = 1;
+    end
   endfunction
 
   function automatic bit length_ok(flit_t f);
@@ -229,11 +244,9 @@ module phobos_link_partner
           free_retry(f_rrp(last), "IRTRY RRP");
         end
       end
-      CMD_INIT: begin
-        retry_run = 0;
-        if (!head[16]) clear_link(DOWN_SEEN);
-      end
+      CMD_INIT: init_while_up(head);
       default: begin
+        retry_run = 0;
         if (f_seq(last) != 3'(last_seq + 1) || f_frp(last) != 10'(last_frp + p.len)) begin
           rx_seq_errors++;
           enter_abort($sformatf("SEQ/FRP %0d/%0d, expected %0d/%0d", f_seq(last), f_frp(last),
@@ -250,7 +263,6 @@ module phobos_link_partner
         credits += int'(f_rtc(last));
         if (credits > 256) fail($sformatf("partner: credits %0d above 256 after RTC %0d", credits, f_rtc(last)));
         free_retry(f_rrp(last), "RRP");
-        retry_run = 0;
         if (cmd != CMD_TRET) begin
           input_buffer.push_back(p);
           buffer_flits += int'(p.len);
@@ -276,10 +288,7 @@ module phobos_link_partner
           retry_bursts = 0;
         end
       end
-      CMD_INIT: begin
-        retry_run = 0;
-        if (!f[16]) clear_link(DOWN_SEEN);
-      end
+      CMD_INIT: init_while_up(f);
       default: retry_run = 0;
     endcase
   endfunction
@@ -291,9 +300,10 @@ module phobos_link_partner
     for (int lane = 0; lane < 4; lane++) begin
       f = group[lane*128 +: 128];
       if (state != UP) begin
-        if (f_cmd(f) == CMD_INIT && good_single(f)) begin
+        if (f_cmd(f) == CMD_INIT && good_single(f) && longint'(cycle) >= init_guard_end) begin
           if (state == DOWN_FIRST) state = DOWN_SEEN;
-          if (f[16]) received_flag_a = 1;
+          if (!f[16] && received_flag_a) init_cancels++;
+          received_flag_a = f[16];
         end
         continue;
       end
@@ -465,7 +475,7 @@ module phobos_link_partner
         replay_active = 0;
       end
       if (send_enable && gap_left == 0 && source.size() != 0 && int'(source[0].len) <= credits &&
-          int'(source[0].len) <= 1024 - retry_used) begin
+          int'(source[0].len) <= RETRY_PLACES - retry_used) begin
         p = source.pop_front();
         credits -= int'(p.len);
         current = stamp_new(p);
@@ -479,7 +489,7 @@ module phobos_link_partner
       break;
     end
     if (!transaction_sent && lane < 4 && tails < TAIL_SLOTS && !replay_active && clear_abort_pending == 0) begin
-      if (tokens_owed > 0 && retry_used < 1024) begin
+      if (tokens_owed > 0 && retry_used < RETRY_PLACES) begin
         p = single(link_flit(CMD_TRET, 1'b0, 1'b0, '0, '0, '0, '0));
         p.flits[0][127:64] = '0;
         p = stamp_new(p);
@@ -500,7 +510,7 @@ module phobos_link_partner
     timer_running = 0;
     if (retry_bursts >= limit_bursts()) begin
       link_failed_count++;
-      clear_link(DOWN_FIRST);
+      clear_link(DOWN_FIRST, 1);
     end else begin
       retry_bursts++;
       start_retry_pending = 4;
@@ -509,13 +519,13 @@ module phobos_link_partner
 
   initial begin
     tx_data = '0;
-    clear_link(DOWN_FIRST);
+    clear_link(DOWN_FIRST, 1);
     link_down_count = 0;
   end
 
   always @(posedge clk) begin
     if (!phy_up) begin
-      if (state != DOWN_FIRST || sent_flag_a || received_flag_a) clear_link(DOWN_FIRST);
+      if (state != DOWN_FIRST || sent_flag_a || received_flag_a) clear_link(DOWN_FIRST, 1);
       tx_data <= '0;
     end else begin
       receive_group(rx_data);

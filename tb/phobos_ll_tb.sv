@@ -14,7 +14,7 @@ module phobos_ll_tb;
 
   localparam logic [31:0] ID_VALUE   = 32'h504C_0001;
   localparam logic [31:0] CTRL_RESET = 32'h0007_0400;
-  localparam logic [31:0] CREDITS_IDLE = 32'h0400_0100;
+  localparam logic [31:0] CREDITS_IDLE = 32'h03FF_0100;
 
   localparam int IRQ_LINK_UP     = 0;
   localparam int IRQ_LINK_DOWN   = 1;
@@ -147,7 +147,8 @@ module phobos_ll_tb;
     .phy_up        (phy_up),
     .phy_tx_data   (phy_tx_data),
     .phy_rx_data   (phy_rx_data),
-    .phy_rx_tag    (rx_tag)
+    .phy_rx_tag    (rx_tag),
+    .tl_rx_valid   (tl_rx_valid)
   );
 
   phobos_ahb_master ahb (
@@ -176,7 +177,8 @@ module phobos_ll_tb;
     if (hclk_running || hclk) hclk = ~hclk;
   end
 
-  // link-domain reset window as the interface defines it, seen at each sampling edge
+  // link-domain reset window: the edges that sample link_rst_n low are counted from 1, outputs take their reset values
+  // at edge 4 and keep them until the fourth edge that samples it high; a check at an edge sees the previous edge's values
   int  low_seen = 0;
   int  last_low = 0;
   int  high_seen = 1000;
@@ -196,8 +198,8 @@ module phobos_ll_tb;
     end
   end
 
-  assign link_in_reset = (low_seen >= 2) || (last_low >= 2 && low_seen == 0 && high_seen <= 2);
-  assign link_first_cycle = last_low >= 2 && low_seen == 0 && high_seen == 3;
+  assign link_in_reset = (low_seen >= 4) || (last_low >= 4 && low_seen == 0 && high_seen <= 3);
+  assign link_first_cycle = last_low >= 4 && low_seen == 0 && high_seen == 4;
 
   // hclk side
   int  hlow_seen = 0;
@@ -234,7 +236,7 @@ module phobos_ll_tb;
 
   // outputs that must be settled once the link domain has been reset
   always @(posedge link_clk) begin
-    if (low_seen >= 2) link_reset_applied <= 1;
+    if (low_seen >= 4) link_reset_applied <= 1;
     if (link_reset_applied && !link_in_reset) begin
       if ($isunknown({phy_tx_data, tl_rx_data, tl_rx_valid, tl_rx_sop, tl_rx_eop, tl_tx_ready}))
         fail("link output unknown after reset");
@@ -282,12 +284,12 @@ module phobos_ll_tb;
     ahb.read_expect(address, expected, mask, what);
   endtask
 
-  // an idle link owes nothing: 256 transmit credits and an empty retry buffer of 1024 places
+  // an idle link owes nothing: 256 transmit credits and all 1023 usable retry places free
   task automatic expect_credits_idle(string what);
     logic [31:0] data;
     reg_read(A_CREDITS, data);
     if (data != CREDITS_IDLE)
-      fail($sformatf("%s: CREDITS reads %0d transmit credits and %0d free retry places, expected 256 and 1024", what,
+      fail($sformatf("%s: CREDITS reads %0d transmit credits and %0d free retry places, expected 256 and 1023", what,
                      data[8:0], data[26:16]));
   endtask
 
@@ -401,7 +403,7 @@ module phobos_ll_tb;
       EVENT_LINK_UP:   reference = monitor.up_start_time;
       EVENT_LINK_DOWN: reference = monitor.down_start_time;
       EVENT_RX_ERROR:  reference = down_channel.last_corrupt_time;
-      default:         reference = monitor.last_cea_time;
+      default:         reference = monitor.first_cea_time;
     endcase
     // the link-side event may lead its trace at the ports by the channel delay and the block pipeline
     allowed = 20 * 2.0 + 16 * period_ns + 1.0;
@@ -441,13 +443,16 @@ module phobos_ll_tb;
     link_cycles(60);
   endtask
 
+  // packets taken in the first edges of the reset window are lost as well, so they are marked once it has acted
   task automatic pulse_link_reset(int length);
     @(posedge link_clk);
     #0.1 link_rst_n = 0;
     note_clear();
     phobos_scoreboard::mark_lossy();
     link_cycles(length);
+    phobos_scoreboard::mark_lossy();
     #0.1 link_rst_n = 1;
+    link_cycles(2);
   endtask
 
   task automatic pulse_hreset(int length);
@@ -494,6 +499,9 @@ module phobos_ll_tb;
       fail($sformatf("%s: link failure %0d cycles after the last burst, expected %0d", what,
                      monitor.down_start_cycle - first, timeout));
     wait_link_up();
+    if (monitor.down_flag_cycle - monitor.down_start_cycle < INIT_GUARD - 6)
+      fail($sformatf("%s: INIT with FLAG_A = 1 %0d cycles after the link failure, within INIT_GUARD", what,
+                     monitor.down_flag_cycle - monitor.down_start_cycle));
     link_cycles(40);
   endtask
 
@@ -511,10 +519,11 @@ module phobos_ll_tb;
                phobos_scoreboard::lost[DIR_RX], phobos_scoreboard::lost[DIR_TX], cycle);
       $display("INFO worst receive latency %0d (%0d samples), worst replay latency %0d (%0d samples)",
                worst_rx_latency, rx_latency_samples, worst_replay_latency, replay_latency_samples);
-      $display("INFO far end: %0d receive errors (CRC %0d, length %0d, SEQ/FRP %0d, overflow %0d, NULL %0d, tails %0d), %0d requests served, %0d StartRetry bursts, %0d link-ups, %0d failures",
+      $display("INFO far end: %0d receive errors (CRC %0d, length %0d, SEQ/FRP %0d, overflow %0d, NULL %0d, tails %0d), %0d requests served, %0d StartRetry bursts, %0d link-ups, %0d failures, %0d late INIT clears, %0d INIT cancels",
                partner.rx_error_count, partner.rx_crc_errors, partner.rx_length_errors, partner.rx_seq_errors,
                partner.rx_overflow_errors, partner.rx_null_errors, partner.rx_tail_errors, partner.requests_served,
-               partner.sr_bursts_sent, partner.link_up_count, partner.link_failed_count);
+               partner.sr_bursts_sent, partner.link_up_count, partner.link_failed_count, partner.late_init_clears,
+               partner.init_cancels);
       $display("INFO block: %0d new and %0d replayed packets, %0d TRET, %0d PRET, %0d StartRetry bursts, %0d ClearErrorAbort flits, %0d INIT groups, %0d requests seen (%0d quiet repeats)",
                monitor.new_packets, monitor.replayed_packets, monitor.tret_sent, monitor.pret_sent, monitor.sr_bursts,
                monitor.cea_flits, monitor.init_groups, monitor.requests_seen, monitor.quiet_repeats);
@@ -693,6 +702,7 @@ module phobos_ll_tb;
       if (errors == 0 || errors > 32'(monitor.sr_bursts))
         fail($sformatf("RX_ERRORS %0d, the block sent %0d StartRetry bursts", errors, monitor.sr_bursts));
     end
+    expect_requests_served("replay");
   endtask
 
   // ---------------------------------------------------------------- resets
@@ -827,25 +837,27 @@ module phobos_ll_tb;
     if (status[IRQ_RX_ERROR]) fail($sformatf("event sweep %0d: RX_ERROR set twice", k));
   endtask
 
+  // a link reset may lose an event still on its way to the hclk side, but never one that ahb_irq already shows
   task automatic link_reset_over_event(int k);
     logic [31:0] status;
-    int bursts;
-    bit recorded;
+    bit delivered;
     wait_quiet();
     reg_write(A_IRQ_ENABLE, 32'h1F);
     reg_write(A_IRQ_STATUS, 32'h1F);
     hclk_cycles(4);
-    bursts = monitor.sr_bursts;
+    if (ahb_irq !== 1'b0) fail("link reset sweep: ahb_irq high after clearing");
     hit_block_receiver();
     while (down_channel.flip_count != 0) @(posedge link_clk);
     link_cycles(k);
-    recorded = monitor.sr_bursts != bursts;
+    @(posedge link_clk);
+    delivered = ahb_irq === 1'b1;
     pulse_link_reset(4);
     wait_link_up();
     hclk_cycles(IRQ_WAIT_HCLK + 8);
     reg_read(A_IRQ_STATUS, status);
-    if (recorded && !status[IRQ_RX_ERROR])
-      fail($sformatf("link reset %0d cycles after an error: RX_ERROR lost though the block had sent its StartRetry", k));
+    if (delivered && !status[IRQ_RX_ERROR])
+      fail($sformatf("link reset %0d cycles after an error: RX_ERROR lost though ahb_irq had shown it", k));
+    if (!status[IRQ_LINK_DOWN]) fail($sformatf("link reset sweep %0d: LINK_DOWN not raised by a link reset while up", k));
     if (!status[IRQ_LINK_UP]) fail($sformatf("link reset sweep %0d: LINK_UP not reported after re-initialization", k));
     clear_irq(32'h1F);
     hclk_cycles(40);
@@ -945,9 +957,7 @@ module phobos_ll_tb;
     reg_write(A_IRQ_STATUS, 32'h1E);
     reg_expect(A_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF, "IRQ_STATUS after writing ones to clear bits");
     reg_write(A_IRQ_STATUS, 32'h1);
-    @(posedge hclk);
-    #0.05;
-    if (irq_previous !== 1'b0) fail("ahb_irq still high in the cycle after its IRQ_STATUS bit was cleared");
+    if (ahb_irq !== 1'b0) fail("ahb_irq still high after the edge that cleared its IRQ_STATUS bit");
     reg_expect(A_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after W1C");
 
     // each cause, raised with the bus idle
@@ -1006,11 +1016,12 @@ module phobos_ll_tb;
     if (count_after != count_before + 1) fail($sformatf("REPLAYS %0d after one request, was %0d", count_after, count_before));
     reg_expect(A_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS after clearing REPLAY");
 
-    // far end reset: LINK_DOWN, then LINK_UP
+    // far end reset: LINK_DOWN, then LINK_UP; the INIT with FLAG_A = 0 puts the block at step 2 at once
     partner.reset_link();
     down_channel.resync();
     expect_irq_rise(EVENT_LINK_DOWN, "LINK_DOWN");
     wait_link_up();
+    if (!monitor.down_first_flag) fail("far-end reset: the block's first INIT after the clear has FLAG_A = 0");
     hclk_cycles(IRQ_WAIT_HCLK);
     reg_read(A_IRQ_STATUS, status);
     if (status != ((32'h1 << IRQ_LINK_DOWN) | (32'h1 << IRQ_LINK_UP)))
@@ -1150,6 +1161,46 @@ module phobos_ll_tb;
     if (status != ((32'h1 << IRQ_LINK_UP) | (32'h1 << IRQ_RX_ERROR) | (32'h1 << IRQ_REPLAY)))
       fail($sformatf("IRQ_STATUS %08h for events recorded while hclk was stopped", status));
     expect_no_loss("hclk stopped");
+    late_init();
+  endtask
+
+  // the far end misses the block's INIT with FLAG_A = 1 and stays down sending its own, so the block comes up alone,
+  // takes the INIT after INIT_GUARD cycles as late, clears and comes up again after one INIT with FLAG_A = 1
+  task automatic late_init();
+    int start;
+    int lonely;
+    start = int'(cycle);
+    pulse_link_reset(4);
+    while (partner.is_up()) begin
+      @(posedge link_clk);
+      if (int'(cycle) - start > 400) fail("late INIT: the far end did not see the block's reset");
+    end
+    up_channel.erase_mask = 1 << K_INIT;
+    up_channel.erase_count = -1;
+    while (monitor.tx_down) begin
+      @(posedge link_clk);
+      if (int'(cycle) - start > 1000) fail("late INIT: the block did not come up on the far end's INIT flits");
+    end
+    link_cycles(100);
+    up_channel.erase_count = 0;
+    if (partner.is_up()) fail("late INIT: the far end came up without an INIT from the block");
+    while (!monitor.tx_down) begin
+      @(posedge link_clk);
+      if (int'(cycle) - monitor.up_cycle > INIT_GUARD + 40)
+        fail("late INIT: the block ignored an INIT with FLAG_A = 1 after INIT_GUARD while up");
+    end
+    lonely = monitor.down_start_cycle - monitor.up_cycle;
+    if (lonely < INIT_GUARD - 2) fail($sformatf("late INIT: the block cleared %0d cycles after link-up, within INIT_GUARD", lonely));
+    wait_link_up();
+    if (!monitor.down_first_flag) fail("late INIT: the block did not restart at step 3 with FLAG_A = 1");
+    if (monitor.last_down_groups > 2)
+      fail($sformatf("late INIT: the block sent %0d INIT groups before coming up again, expected one",
+                     monitor.last_down_groups));
+    $display("INFO late INIT: the block cleared %0d cycles after coming up alone and sent %0d INIT groups",
+             lonely, monitor.last_down_groups);
+    traffic(1, 20, 6);
+    link_cycles(400);
+    drain();
   endtask
 
   // ---------------------------------------------------------------- interrupts and resets of one side
@@ -1163,8 +1214,11 @@ module phobos_ll_tb;
     hclk_cycles(8);
     irq_cause_checks();
 
-    // a config write while the link domain is in reset
+    // a config write while the link domain is in reset, which raises LINK_DOWN itself
     reg_write(A_IRQ_ENABLE, 32'h1F);
+    hclk_cycles(IRQ_WAIT_HCLK);
+    clear_irq(32'h1F);
+    hclk_cycles(4);
     @(posedge link_clk);
     #0.1 link_rst_n = 0;
     note_clear();
@@ -1177,8 +1231,13 @@ module phobos_ll_tb;
     @(posedge link_clk);
     #0.1 link_rst_n = 1;
     wait_link_up();
-    hclk_cycles(25);
+    hclk_cycles(IRQ_WAIT_HCLK);
+    reg_read(A_IRQ_STATUS, status);
+    if (status != ((32'h1 << IRQ_LINK_DOWN) | (32'h1 << IRQ_LINK_UP)))
+      fail($sformatf("IRQ_STATUS %08h after a link reset while up, expected LINK_DOWN and LINK_UP", status));
+    clear_irq(status);
     probe_ctrl(32'h70, 2, "CTRL written during link reset");
+    hclk_cycles(IRQ_WAIT_HCLK);
     reg_read(A_IRQ_STATUS, status);
     clear_irq(status);
 
@@ -1284,8 +1343,8 @@ module phobos_ll_tb;
           reg_expect(A_CTRL, value, 32'hFFFF_FFFF, "CTRL after link reset");
           reg_expect(A_IRQ_ENABLE, 32'h1F, 32'hFFFF_FFFF, "IRQ_ENABLE after link reset");
           reg_read(A_IRQ_STATUS, status);
-          if (!status[IRQ_RX_ERROR] || !status[IRQ_LINK_UP] || status[IRQ_LINK_FAILED] || status[IRQ_REPLAY])
-            fail($sformatf("IRQ_STATUS %08h after link reset", status));
+          if (status != ((32'h1 << IRQ_RX_ERROR) | (32'h1 << IRQ_LINK_DOWN) | (32'h1 << IRQ_LINK_UP)))
+            fail($sformatf("IRQ_STATUS %08h after link reset, expected RX_ERROR kept, LINK_DOWN and LINK_UP", status));
           reg_expect(A_RX_ERRORS, 0, 32'hFFFF_FFFF, "RX_ERRORS after link reset");
           clear_irq(32'h1F);
           hclk_cycles(60);
@@ -1420,25 +1479,18 @@ module phobos_ll_tb;
     traffic(1, 30, 4);
     link_cycles(200);
 
-    // C2: the far end's timer fires just before the ClearErrorAbort arrives, with traffic and with NULLs between
-    for (int t = 4; t <= 30; t += 2) begin
-      partner.timeout_floor = 1;
-      partner.retry_timeout = t;
-      hit_partner_receiver();
-      wait_quiet();
-      link_cycles(40);
-    end
+    // C2: after each ClearErrorAbort the far end finds a new error t flits later, so its next StartRetry burst reaches
+    // the block during its ClearErrorAbort burst or its replay; the far end's timer stays at the 64-cycle minimum
+    partner.retry_timeout = TIMER_MIN;
+    for (int t = 0; t <= 26; t += 2) error_after_clear_abort(t);
     stop_traffic();
     link_cycles(200);
-    for (int t = 4; t <= 30; t += 3) begin
+    for (int t = 0; t <= 27; t += 3) begin
       agent.gen_enable = 1;
       agent.gen_left = 3;
       link_cycles(4);
-      hit_partner_receiver();
-      wait_quiet();
-      link_cycles(40);
+      error_after_clear_abort(t);
     end
-    partner.timeout_floor = 64;
     partner.retry_timeout = 1024;
 
     // C5: StartRetry group with the block's transmit side idle
@@ -1460,6 +1512,67 @@ module phobos_ll_tb;
     end
     drain();
     expect_no_loss("retry corner");
+    expect_requests_served("retry corner");
+  endtask
+
+  task automatic error_after_clear_abort(int t);
+    hit_partner_receiver();
+    while (up_channel.flip_count != 0) @(posedge link_clk);
+    up_channel.flip_mask = (1 << K_NULL) | (1 << K_HEAD) | (1 << K_BODY) | (1 << K_TRET) | (1 << K_PRET) | (1 << K_CEA);
+    up_channel.flip_arm_kind = K_CEA;
+    up_channel.flip_armed = 0;
+    up_channel.flip_skip = t;
+    up_channel.flip_count = 1;
+    wait_quiet();
+    link_cycles(40);
+  endtask
+
+  // every new StartRetry run at phy_rx is one request served, counted in REPLAYS
+  task automatic expect_requests_served(string what);
+    logic [31:0] replays;
+    hclk_cycles(IRQ_WAIT_HCLK);
+    reg_read(A_REPLAYS, replays);
+    if (int'(replays) < monitor.requests_seen - monitor.boundary_new ||
+        int'(replays) > monitor.requests_seen + monitor.boundary_same)
+      fail($sformatf("%s: REPLAYS %0d, but %0d StartRetry requests reached the block", what, replays,
+                     monitor.requests_seen));
+    $display("INFO %s: REPLAYS %0d for %0d requests (%0d runs ended by the quiet gap, %0d/%0d at its boundary)", what,
+             replays, monitor.requests_seen, monitor.quiet_repeats, monitor.boundary_new, monitor.boundary_same);
+  endtask
+
+  // ---------------------------------------------------------------- CRC vectors of the reference model
+
+  localparam int CRC_RECORDS = 64;
+
+  logic [127:0] crc_lines[CRC_RECORDS * 10];
+
+  task automatic check_crc_vectors();
+    string path;
+    packet_t p;
+    int count;
+    logic [31:0] want;
+    logic [31:0] got;
+    path = "tests/cases/crc_vectors.hex";
+    void'($value$plusargs("crc_vectors=%s", path));
+    // lines that the file does not fill keep all ones, which no record line holds
+    foreach (crc_lines[i]) crc_lines[i] = '1;
+    $readmemh(path, crc_lines);
+    for (int r = 0; r < CRC_RECORDS; r++) begin
+      for (int i = 0; i < 10; i++)
+        if (crc_lines[r * 10 + i] === '1) fail($sformatf("CRC vectors: %s record %0d line %0d missing", path, r, i));
+      count = int'(crc_lines[r * 10][3:0]);
+      want = crc_lines[r * 10][63:32];
+      if (count < 1 || count > 9 || crc_lines[r * 10][127:64] != 0 || crc_lines[r * 10][31:4] != 0)
+        fail($sformatf("CRC vectors: record %0d line 0 %032h is not a flit count and CRC", r, crc_lines[r * 10]));
+      for (int i = count + 1; i < 10; i++)
+        if (crc_lines[r * 10 + i] != 0) fail($sformatf("CRC vectors: record %0d has data past its %0d flits", r, count));
+      p = '0;
+      p.len = 4'(count);
+      for (int i = 0; i < count; i++) p.flits[i] = crc_lines[r * 10 + 1 + i];
+      got = packet_crc(p);
+      if (got !== want) fail($sformatf("CRC vectors: record %0d (%0d flits) CRC %08h, reference %08h", r, count, got, want));
+    end
+    $display("INFO %0d CRC vectors checked", CRC_RECORDS);
   endtask
 
   // ---------------------------------------------------------------- run
@@ -1470,6 +1583,7 @@ module phobos_ll_tb;
     debug = $test$plusargs("debug");
     explore = $test$plusargs("explore");
     void'($urandom(seed));
+    check_crc_vectors();
     case (test)
       "workload": watchdog_cycles = 12000;
       "idle": watchdog_cycles = 12000;

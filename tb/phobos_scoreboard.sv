@@ -83,6 +83,15 @@ package phobos_scoreboard;
     end
   endfunction
 
+  // a clear discards what the transaction layer has not taken, so none of these may be delivered later
+  function automatic void discard_lossy(int dir);
+    while (expected[dir].size() != 0 && lossy[dir][0]) begin
+      void'(expected[dir].pop_front());
+      void'(lossy[dir].pop_front());
+      lost[dir]++;
+    end
+  endfunction
+
   // after a clear the lossy packets that were never delivered are dropped
   function automatic void drop_lossy();
     for (int dir = 0; dir < 2; dir++)

@@ -14,6 +14,17 @@ package phobos_tb_pkg;
 
   localparam int TAIL_SLOTS = 4;
 
+  // INIT flits are ignored this long after a reset, an own clear and (FLAG_A = 1 only) after link-up
+  localparam int INIT_GUARD = 256;
+
+  // a StartRetry run ends after this many cycles without a good StartRetry flit
+  localparam int RUN_GAP = 8;
+
+  // the retry buffer keeps one of its 1024 places free
+  localparam int RETRY_PLACES = 1023;
+
+  localparam int TIMER_MIN = 64;
+
   localparam int DIR_RX = 0;
   localparam int DIR_TX = 1;
 

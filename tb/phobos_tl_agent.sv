@@ -59,6 +59,8 @@ module phobos_tl_agent
   logic [3:0]   held_sop = '0;
   logic [3:0]   held_eop = '0;
   bit           held = 0;
+  int           held_change_cycle = -1;
+  int           held_change_clears = 0;
 
   // latency bookkeeping per packet id
   int      tail_cycle[logic [31:0]];
@@ -180,10 +182,19 @@ module phobos_tl_agent
       if (((tl_rx_sop | tl_rx_eop) & ~tl_rx_valid) != 0) fail("tl_rx_sop/eop set on an invalid flit");
     end
 
-    // held group must not change until taken
-    if (held && (now - last_clear_cycle) > 64 && !link_in_reset) begin
-      if (tl_rx_valid != held_valid || tl_rx_data != held_data || tl_rx_sop != held_sop || tl_rx_eop != held_eop)
-        fail("tl_rx group changed before it was taken");
+    // held group must not change until taken; a link clear discards it, and the clear may show at phy_tx a little later
+    if (held && (now - last_clear_cycle) > 64 && !link_in_reset && held_change_cycle < 0) begin
+      if (tl_rx_valid != held_valid || tl_rx_data != held_data || tl_rx_sop != held_sop || tl_rx_eop != held_eop) begin
+        held_change_cycle = now;
+        held_change_clears = clear_events;
+      end
+    end
+    if (held_change_cycle >= 0) begin
+      if (clear_events != held_change_clears || link_in_reset) held_change_cycle = -1;
+      else if (now - held_change_cycle > 16) begin
+        fail($sformatf("tl_rx group changed at cycle %0d before it was taken, with no link clear", held_change_cycle));
+        held_change_cycle = -1;
+      end
     end
 
     // first flit presented: latency

@@ -173,7 +173,7 @@ run-openroad:
 # global placement with its checks, and the early sign-off run on the stitched database
 SIGNOFF_CONFIG := signoff/phobos_ll.toml
 SIGNOFF_OUT := build/signoff
-CI_SIGNOFF_ONLY ?= lock,design,bench,mutants
+CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-bench ci-model ci-early model
 

@@ -87,28 +87,33 @@ Pipeline and latency
 --------------------
 
 A cycle number below counts from the cycle in which a flit is at the input
-port.
+port, and a step "at cycle n" ends with a register loaded at the end of
+cycle n.
 
 .. list-table::
    :header-rows: 1
 
    * - path
      - bound
-     - allocation
+     - stages
+     - measured
    * - tail at phy_rx_data to that packet's first flit at tl_rx_data, empty buffer
      - 10 cycles
-     - registered at 0, framed at 1, checked and committed at 3, read at 4, first flit out at 6
+     - input register at 0, lane decode and single-flit CRC scan at 1, boundaries at 2, packet CRC, SEQ and FRP at 3, error abort and commit at 4, macro write and commit pointer at 5, read issue at 6, rotator and output group at 7, at tl_rx_data in cycle 8
+     - 8
    * - StartRetry at phy_rx_data to the first replayed flit at phy_tx_data
      - 12 cycles
-     - recognized by cycle 3, ClearErrorAbort group and first replay read at 3, rotated at 4, re-stamped at 5, CRC at 6 and 7, out by 9
+     - rx_start_retry and the ClearErrorAbort group at 3, request at the retry buffer at 4, bank read at 5, replay rotator at 6, CRC at 7 and 8, at phy_tx_data in cycle 9
+     - 9, and 11 with an open packet
    * - transaction input to phy_tx_data
      - none
-     - input register, stamp, CRC terms, combine, output register
+     - input register, check register with the length prefix, credit check and split, SEQ and FRP, retry write and CRC terms, at phy_tx_data 6 cycles after the group is taken
+     - 6
 
 A replay request that arrives while a 9-flit transaction packet is open at
 tl_tx waits for the packet to finish, which adds up to two cycles, so the
-worst replay latency is 11 of the 12 allowed. The testbench measures both
-bounds in every run that can see them.
+worst replay latency is 11 of the 12 allowed. The testbench asserts both
+bounds in every run and prints the worst of each (runs/bench_first_pass.rst).
 
 One-cycle loops
 ---------------
@@ -334,6 +339,25 @@ IR drop is at most 3% per rail, with 6 mW per fakeram_256x128 and 2 mW per
 fakeregfile_64x64 as macro estimates. The block's share of the drop is the
 whole 3% at this level, and the integrator budgets the drop above the M9
 pins.
+
+Changes from the first plan
+---------------------------
+
+Work on the plan and its review changed a few of its rules. Each change is
+in the interface document and in the review table.
+
+* The crossings are four-phase handshakes instead of toggles, and the link
+  side pulls CTRL continuously, so AHB never waits (review cases R5 and C4).
+* A link initialization handshake with INIT flits brings both ends to a
+  common state after either end is reset (C3), with a guard of 256 cycles
+  and the rules that the protocol model found (M1, M4, M5).
+* The receiver checks FRP as well as SEQ (C2), and every input-buffer write
+  is checked against the free space (C1).
+* A StartRetry run also ends after 8 quiet cycles (M3), and the retry buffer
+  keeps one place free (M2).
+* The PHY's valid and ready are training qualifiers. Losing either clears
+  the link instead of stalling the transmit pipeline, which would have needed
+  a pipeline-deep buffer at the output.
 
 Floorplan
 ---------

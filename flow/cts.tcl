@@ -8,8 +8,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The tree builder puts macros on a tree of their own, clocked well before the
-# registers, so their clock pins come off here and are hung on the upper tree below.
+# Macro clock pins come off here and get a feed of their own below, since the builder clocks them far too early.
 set macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -25,9 +24,7 @@ foreach inst [$block getInsts] {
 }
 puts "CTS macro clock pins off the tree: [llength [concat {*}[dict values $macro_pins]]]"
 
-# link_clk sinks by branch
-# Every register hangs on the root, a coarse gate, or a fine gate below either. Each
-# leaf group is one pair of coarse and fine gate, "-" where there is none.
+# link_clk sinks by coarse and fine gate, "-" where there is none
 proc sink_location {iterm} {
   lassign [[$iterm getInst] getLocation] x y
   set master [[$iterm getInst] getMaster]
@@ -184,8 +181,7 @@ proc attach {iterm net} {
   $iterm connect $net
 }
 
-# Tiles: the core in a grid of CTS_TILE_GRID columns and rows, so that each tile is
-# compact however sparse its registers are. Quarters are the grid's four corners.
+# Grid tiles keep every branch compact however sparse its registers are.
 lassign $::env(CTS_TILE_GRID) columns rows
 set core [$block getCoreArea]
 set tile_parts {}
@@ -199,8 +195,7 @@ dict for {key iterms} $leaf_groups {
 }
 set tile_parts [lsort -index 0 -stride 2 $tile_parts]
 
-# A leaf group with fewer than CTS_TAP_MIN registers in a tile joins the tile that
-# holds the nearest large part of it, which saves a tap of a few registers.
+# A few registers of a group in a tile join the group's nearest large part, which saves a tap.
 set tile_groups {}
 dict for {tile_index part} $tile_parts {
   set groups {}
@@ -235,15 +230,10 @@ foreach entry $small {
   dict unset tile_groups $tile $key
 }
 
-# In each tile, the registers of one domain share a branch, a buffer on the free domain
-# or a clone of the domain's coarse gate, so that every gate sits near its registers
-# and two levels above them, and not at the root. Below a branch, each leaf group has
-# taps of at most CTS_TAP_SIZE registers and CTS_TAP_SPAN_UM, each a buffer or a clone of
-# its fine gate. A tap drives leaf buffers of at most CTS_CLUSTER_SIZE registers and
-# CTS_LEAF_SPAN_UM each. We build the leaves
-# ourselves, since the tree builder would add a root buffer, and so a level, below every tap.
 set clones {}
 set counts {leaf 0 tap 0 branch 0}
+
+# Own leaf buffers, since the tree builder adds a root buffer, and so a level, below every net.
 proc build_leaves {tap members} {
   global counts
   foreach cluster [split_parts $members $::env(CTS_CLUSTER_SIZE) $::env(CTS_LEAF_SPAN_UM)] {
@@ -262,6 +252,9 @@ proc clone_index {gate} {
   return [expr {[dict get $clones $gate] - 1}]
 }
 
+# Branches and taps in each tile
+# Coarse gates are cloned into the tiles at branch level, two cells above their registers, so their enables see a late clock.
+# Fine gates are cloned at tap level, so gated and free registers pass the same number of cells.
 set quarter_tiles {}
 dict for {tile groups} $tile_groups {
   set domains {}
@@ -277,32 +270,32 @@ dict for {tile groups} $tile_groups {
       }
     }
     foreach branch_part [split_parts $domain_members $::env(CTS_BRANCH_SIZE) $::env(CTS_TAP_SPAN_UM)] {
-    if {$domain eq "free"} {
-      set branch [new_buffer branch_free_[dict get $counts branch] $::env(CTS_BRANCH_BUFFER) [centroid $branch_part]]
-    } else {
-      set gate [$block findInst [dict get $coarse_gates $domain]]
-      set branch [clone_gate $gate [clone_index $gate] $::env(CTS_GATE_CELL) [centroid $branch_part]]
-    }
-    dict incr counts branch
-    set by_key {}
-    foreach item $branch_part {
-      dict lappend by_key [lindex $item 4] [lrange $item 0 3]
-    }
-    dict for {key members} $by_key {
-      set fine [lindex $key 1]
-      foreach part [split_parts $members $::env(CTS_TAP_SIZE) $::env(CTS_TAP_SPAN_UM)] {
-        if {$fine eq "-"} {
-          set tap [new_buffer tap_[dict get $counts tap] $::env(CTS_TAP_BUFFER) [centroid $part]]
-        } else {
-          set gate [$block findInst $fine]
-          set tap [clone_gate $gate [clone_index $gate] $::env(CTS_FINE_GATE_CELL) [centroid $part]]
-        }
-        dict incr counts tap
-        attach [input_iterm $tap] [output_net $branch]
-        build_leaves $tap $part
+      if {$domain eq "free"} {
+        set branch [new_buffer branch_free_[dict get $counts branch] $::env(CTS_BRANCH_BUFFER) [centroid $branch_part]]
+      } else {
+        set gate [$block findInst [dict get $coarse_gates $domain]]
+        set branch [clone_gate $gate [clone_index $gate] $::env(CTS_GATE_CELL) [centroid $branch_part]]
       }
-    }
-    lappend tile_branches [list $branch {*}[centroid $branch_part] [llength $branch_part]]
+      dict incr counts branch
+      set by_key {}
+      foreach item $branch_part {
+        dict lappend by_key [lindex $item 4] [lrange $item 0 3]
+      }
+      dict for {key members} $by_key {
+        set fine [lindex $key 1]
+        foreach part [split_parts $members $::env(CTS_TAP_SIZE) $::env(CTS_TAP_SPAN_UM)] {
+          if {$fine eq "-"} {
+            set tap [new_buffer tap_[dict get $counts tap] $::env(CTS_TAP_BUFFER) [centroid $part]]
+          } else {
+            set gate [$block findInst $fine]
+            set tap [clone_gate $gate [clone_index $gate] $::env(CTS_FINE_GATE_CELL) [centroid $part]]
+          }
+          dict incr counts tap
+          attach [input_iterm $tap] [output_net $branch]
+          build_leaves $tap $part
+        }
+      }
+      lappend tile_branches [list $branch {*}[centroid $branch_part] [llength $branch_part]]
     }
   }
   if {[llength $tile_branches]} {
@@ -325,15 +318,14 @@ proc connect_level {name master parts {weighted 1}} {
   return $cells
 }
 
-# Upper tree: a buffer at each quarter of the grid and one at the centre, fed by a
-# trunk buffer beside the clock mux, which then drives a single short net. A quarter
-# drives its branches directly, since a buffer at each tile cost more than its wires.
+# Upper tree
+# Each quarter of the grid drives its branches directly, since a buffer per tile cost more than its wires.
 set quarter_parts [lmap parts [dict values $quarter_tiles] {concat {*}$parts}]
 
-# The quarters and the centre sit at the middle of what they drive and not at its
-# centre of weight, which evens out their wires.
+# Quarters and centre sit at the middle of their loads, not at their centre of weight, to even out the wires.
 set quarters [connect_level quarter $::env(CTS_ROOT_BUFFER) $quarter_parts 0]
 set centre [connect_level centre $::env(CTS_ROOT_BUFFER) [list $quarters] 0]
+# A trunk buffer beside the mux leaves the mux a single short net.
 set trunk [new_buffer trunk $::env(CTS_ROOT_BUFFER) [sink_location [$mux findITerm Y]]]
 foreach cell $centre {
   attach [input_iterm [lindex $cell 0]] [output_net $trunk]
@@ -345,8 +337,7 @@ foreach iterm [$root_net getITerms] {
   }
 }
 
-# The macros hang on a root of their own beside the centre, so that their trunks load
-# no register branch.
+# The macros hang on a root of their own beside the centre, so that their trunks load no register branch.
 set macro_root [new_buffer macro_root $::env(CTS_ROOT_BUFFER) [centroid [lmap cell $centre {lreplace $cell 3 3 1}]]]
 attach [$macro_root findITerm A] [output_net $trunk]
 puts "CTS tree: [dict size $leaf_groups] leaf groups, [dict get $counts leaf] leaves, [dict get $counts tap] taps, [dict get $counts branch] branches"

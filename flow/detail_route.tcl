@@ -12,8 +12,6 @@ if {![grt::have_routes]} {
 
 detailed_route \
   -output_drc $report_dir/route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DRT_END_ITERATION) \
   -drc_report_iter_step 10 \
   -verbose 1

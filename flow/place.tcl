@@ -17,9 +17,13 @@ proc report_stage {label} {
 estimate_parasitics -placement
 report_stage "before repair"
 
-# port buffers
+# Port buffers and the test nets. scan_en reaches every scan flop and clock gate, but the
+# func SDC holds it and test_mode by case analysis, which hides them from buffer_ports and
+# repair_design, so we lift it for the repair and set it again after.
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 report_stage "after repair_design"
 

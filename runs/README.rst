@@ -30,3 +30,13 @@ SRAM views is an estimate.
      - not routed
      - 55,966
      - 16,240 with the macros and taps (57% of the core)
+   * - `first route <first_route.rst>`_
+     - 36b385a (placement from 4cc3ca7)
+     - routed, filled, GDS
+     - -57.2
+     - -5,270
+     - -9.2
+     - 0
+     - 0 router markers (KLayout deck not run)
+     - about 57,000
+     - not measured

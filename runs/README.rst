@@ -38,5 +38,5 @@ SRAM views is an estimate.
      - -9.2
      - 0
      - 0 router markers (KLayout deck not run)
-     - about 57,000
+     - not counted
      - not measured

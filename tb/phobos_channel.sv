@@ -30,9 +30,13 @@ module phobos_channel
 
   int     corrupted = 0;
   int     erased = 0;
+  int     flip_group_kinds = 0;
   realtime last_corrupt_time = 0;
 
-  parse_t       parse_state = '0;
+  int           open_remaining = 0;
+  logic [31:0]  open_id = '0;
+  packet_t      open_packet = '0;
+  bit           open_cut = 0;
   logic [511:0] data_line[DELAY];
   tag_t [3:0]   tag_line[DELAY];
 
@@ -51,10 +55,6 @@ module phobos_channel
     return f;
   endfunction
 
-  function automatic void resync();
-    parse_state = '0;
-  endfunction
-
   function automatic void clear_injection();
     flip_count = 0;
     flip_skip = 0;
@@ -70,6 +70,59 @@ module phobos_channel
   logic [511:0] group;
   tag_t [3:0]   tags;
 
+  // framing of the clean stream, for the tags that travel with the data. We keep the state at module level because an
+  // inout struct argument lost its updates between groups in this simulator, and the tags fell out of step with the
+  // packets. Every framed packet must have a good CRC, unless a clear cut it and zero flits filled it up.
+  function automatic void frame();
+    flit_t f;
+    int lng;
+    for (int lane = 0; lane < 4; lane++) begin
+      f = group[lane*128 +: 128];
+      tags[lane] = '0;
+      // a packet cut by a link clear is followed by INIT groups
+      if (open_remaining > 0 && lane == 0 && f_cmd(f) == CMD_INIT && group[511:128] == '0 && good_single(f))
+        open_remaining = 0;
+      if (open_remaining > 0) begin
+        open_remaining--;
+        tags[lane].kind = 4'(K_BODY);
+        tags[lane].id = open_id;
+        tags[lane].tail = (open_remaining == 0);
+        open_packet.flits[int'(open_packet.len) - open_remaining - 1] = f;
+        if (f == '0) open_cut = 1;
+        if (open_remaining == 0 && !open_cut && !crc_good(open_packet))
+          fail($sformatf("channel %m: framing out of step with the stream (packet of %0d flits ending in lane %0d)",
+                         open_packet.len, lane));
+      end else if (f_cmd(f) == CMD_NULL) begin
+        tags[lane].kind = 4'(K_NULL);
+      end else if (f_cmd(f) >= 7'h08) begin
+        lng = int'(f_lng(f));
+        if (lng < 1 || lng > 9) lng = 1;
+        open_remaining = lng - 1;
+        open_id = f_id(f);
+        open_packet = '0;
+        open_packet.len = 4'(lng);
+        open_packet.flits[0] = f;
+        open_cut = 0;
+        if (lng == 1 && !crc_good(open_packet))
+          fail($sformatf("channel %m: framing out of step with the stream (one-flit packet in lane %0d)", lane));
+        tags[lane].kind = 4'(K_HEAD);
+        tags[lane].id = f_id(f);
+        tags[lane].tail = (lng == 1);
+      end else begin
+        if (!crc_good(single(f)))
+          fail($sformatf("channel %m: framing out of step with the stream (link flit CMD %0h in lane %0d)", f_cmd(f), lane));
+        tags[lane].tail = 1;
+        case (f_cmd(f))
+          CMD_PRET:  tags[lane].kind = 4'(K_PRET);
+          CMD_TRET:  tags[lane].kind = 4'(K_TRET);
+          CMD_IRTRY: tags[lane].kind = f[16] ? 4'(K_SR) : 4'(K_CEA);
+          CMD_INIT:  tags[lane].kind = 4'(K_INIT);
+          default:   tags[lane].kind = 4'(K_BAD);
+        endcase
+      end
+    end
+  endfunction
+
   function automatic void inject();
     flit_t f;
     bit burst;
@@ -78,6 +131,7 @@ module phobos_channel
     for (int lane = 0; lane < 4; lane++) begin
       f = group[lane*128 +: 128];
       if (erase_count != 0 && kind_in(erase_mask, tags[lane])) begin
+        if (debug) $display("DBG %0d channel %m erases lane %0d kind %0d", cycle, lane, tags[lane].kind);
         f = '0;
         tags[lane].kind = 4'(K_NULL);
         if (erase_count > 0) erase_count--;
@@ -95,6 +149,9 @@ module phobos_channel
           f = flip(f, flip_bits);
           flip_count--;
           tags[lane].corrupt = 1;
+          flip_group_kinds = 0;
+          for (int other = 0; other < 4; other++) flip_group_kinds |= 1 << int'(tags[other].kind);
+          if (debug) $display("DBG %0d channel %m flips lane %0d kind %0d", cycle, lane, tags[lane].kind);
           if (flip_count == 0) begin
             flip_arm_kind = -1;
             flip_armed = 0;
@@ -119,7 +176,7 @@ module phobos_channel
   initial begin
     out_data = '0;
     out_tag = '0;
-    parse_state = '0;
+    open_remaining = 0;
     for (int i = 0; i < DELAY; i++) begin
       data_line[i] = '0;
       tag_line[i] = '0;
@@ -128,7 +185,7 @@ module phobos_channel
 
   always @(posedge clk) begin
     group = carry ? in_data : '0;
-    parse_group(parse_state, group, tags);
+    frame();
     inject();
     for (int i = DELAY - 1; i > 0; i--) begin
       data_line[i] <= data_line[i-1];

@@ -9,7 +9,8 @@ module phobos_link_monitor
   input  logic [511:0] phy_tx_data,
   input  logic [511:0] phy_rx_data,
   input  tag_t [3:0]   phy_rx_tag,
-  input  logic [3:0]   tl_rx_valid
+  input  logic [3:0]   tl_rx_valid,
+  input  logic         tx_pressure
 );
 
   typedef struct packed {
@@ -81,6 +82,13 @@ module phobos_link_monitor
   int quiet_repeats = 0;
   int boundary_new = 0;
   int boundary_same = 0;
+
+  // transaction flits on the wire in the throughput window
+  int    window_tx_flits = 0;
+  int    window_tx_short = 0;
+  int    window_tx_gaps = 0;
+  int    group_txn_flits = 0;
+  string group_text;
 
   function automatic void reset_epoch();
     log_q.delete();
@@ -199,14 +207,18 @@ module phobos_link_monitor
     bit init_seen;
     tails = 0;
     init_seen = 0;
+    group_txn_flits = 0;
+    group_text = "";
     for (int lane = 0; lane < 4; lane++) begin
       f = group[lane*128 +: 128];
       if (open_remaining == 0) begin
         if (f_cmd(f) == CMD_NULL) begin
           if (f != '0) fail("phy_tx: NULL flit not all zeros");
+          group_text = {group_text, " NULL"};
           continue;
         end
         if (f_cmd(f) == CMD_INIT) begin
+          group_text = {group_text, " INIT"};
           init_seen = 1;
           if (lane != 0) fail("phy_tx: INIT flit outside flit 0");
           if (group[511:128] != '0) fail("phy_tx: INIT group with flits 1 to 3 not NULL");
@@ -225,6 +237,18 @@ module phobos_link_monitor
         if (open_after_cea) pending_header_started = 1;
       end
       open_packet.flits[open_count] = f;
+      if (f_cmd(open_packet.flits[0]) >= 7'h08) begin
+        group_txn_flits++;
+        group_text = {group_text, $sformatf(" %s%0d/%0d", open_count == 0 ? "head" : "body", open_count + 1,
+                                            open_packet.len)};
+      end else begin
+        case (f_cmd(f))
+          CMD_PRET:  group_text = {group_text, " PRET"};
+          CMD_TRET:  group_text = {group_text, " TRET"};
+          CMD_IRTRY: group_text = {group_text, f[16] ? " StartRetry" : " ClearErrorAbort"};
+          default:   group_text = {group_text, $sformatf(" CMD%02h", f_cmd(f))};
+        endcase
+      end
       open_count++;
       open_remaining--;
       if (open_remaining == 0) begin
@@ -334,6 +358,17 @@ module phobos_link_monitor
     end else if (phy_up) begin
       if ($isunknown(phy_tx_data)) fail("phy_tx_data unknown after reset");
       transmit_group(phy_tx_data, now);
+      if (now >= window_start && now < window_end) begin
+        window_tx_flits += group_txn_flits;
+        if (group_txn_flits < 4) begin
+          window_tx_short++;
+          if (tx_pressure) begin
+            window_tx_gaps++;
+            $display("INFO transmit gap at cycle %0d with a full group offered and credits free: phy_tx_data%s",
+                     now, group_text);
+          end
+        end
+      end
       receive_group(now);
       if (pending && pending_measurable && !pending_header_started && now - pending_cycle > replay_bound) begin
         fail($sformatf("replay latency: no replayed flit within %0d cycles of the request at cycle %0d (pointer %0d)",

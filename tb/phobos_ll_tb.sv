@@ -141,6 +141,14 @@ module phobos_ll_tb;
     .phy_rx_tag      (rx_tag)
   );
 
+  // the transaction layer has offered a full group for 16 cycles and the far end holds too little to exhaust credits
+  int   full_offer_cycles = 0;
+  logic tx_pressure;
+
+  always @(posedge link_clk) full_offer_cycles <= tl_tx_valid == 4'hF ? full_offer_cycles + 1 : 0;
+
+  assign tx_pressure = full_offer_cycles >= 16 && partner.buffer_flits + partner.tokens_owed < 128;
+
   phobos_link_monitor monitor (
     .clk           (link_clk),
     .link_in_reset (link_in_reset),
@@ -148,7 +156,8 @@ module phobos_ll_tb;
     .phy_tx_data   (phy_tx_data),
     .phy_rx_data   (phy_rx_data),
     .phy_rx_tag    (rx_tag),
-    .tl_rx_valid   (tl_rx_valid)
+    .tl_rx_valid   (tl_rx_valid),
+    .tx_pressure   (tx_pressure)
   );
 
   phobos_ahb_master ahb (
@@ -537,24 +546,27 @@ module phobos_ll_tb;
   // ---------------------------------------------------------------- tests
 
   task automatic test_workload();
-    int rx_before;
-    int tx_before;
     int window;
     real rx_rate;
     real tx_rate;
     bring_up();
     traffic(1);
     link_cycles(600);
-    rx_before = agent.rx_taken_flits;
-    tx_before = partner.rx_txn_flits;
+
+    // transaction flits per cycle on the wire at phy_tx_data and taken at tl_rx, over the same cycles
     window = 2400;
+    window_start = int'(cycle) + 1;
+    window_end = window_start + window;
     $display("FIGURE workload_start_ns %0d", int'($realtime));
-    link_cycles(window);
+    while (int'(cycle) < window_end + 1) @(posedge link_clk);
     $display("FIGURE workload_end_ns %0d", int'($realtime));
-    rx_rate = real'(agent.rx_taken_flits - rx_before) / real'(window);
-    tx_rate = real'(partner.rx_txn_flits - tx_before) / real'(window);
+    rx_rate = real'(agent.window_rx_flits) / real'(window);
+    tx_rate = real'(monitor.window_tx_flits) / real'(window);
     $display("FIGURE rx_flits_per_cycle %0.3f", rx_rate);
     $display("FIGURE tx_flits_per_cycle %0.3f", tx_rate);
+    $display("INFO window cycles %0d to %0d: %0d transaction flits at phy_tx_data (%0d short groups, %0d with a full group offered), %0d taken at tl_rx (%0d short groups)",
+             window_start, window_end - 1, monitor.window_tx_flits, monitor.window_tx_short, monitor.window_tx_gaps,
+             agent.window_rx_flits, agent.window_rx_short);
     drain();
     expect_no_partner_errors("workload");
     expect_no_loss("workload");
@@ -984,6 +996,11 @@ module phobos_ll_tb;
     reg_write(A_IRQ_ENABLE, 32'h0);
     hclk_cycles(4);
     if (ahb_irq !== 1'b0) fail("ahb_irq high with IRQ_ENABLE zero");
+
+    // the one flit corrupted toward the far end for the REPLAY cause is its only receive error
+    if (partner.rx_error_count != up_channel.corrupted)
+      fail($sformatf("ahb: the far end saw %0d receive errors for %0d flits corrupted toward it (last: %s)",
+                     partner.rx_error_count, up_channel.corrupted, partner.last_error));
   endtask
 
   // LINK_UP, LINK_DOWN, RX_ERROR, LINK_FAILED and REPLAY, each with the bus idle
@@ -1018,7 +1035,6 @@ module phobos_ll_tb;
 
     // far end reset: LINK_DOWN, then LINK_UP; the INIT with FLAG_A = 0 puts the block at step 2 at once
     partner.reset_link();
-    down_channel.resync();
     expect_irq_rise(EVENT_LINK_DOWN, "LINK_DOWN");
     wait_link_up();
     if (!monitor.down_first_flag) fail("far-end reset: the block's first INIT after the clear has FLAG_A = 0");
@@ -1110,6 +1126,146 @@ module phobos_ll_tb;
     expect_no_loss("backpressure");
     if (monitor.sr_flits != 0) fail("backpressure: the block requested a retry without any injected error");
     expect_credits_idle("CREDITS after backpressure");
+    retry_fill();
+  endtask
+
+  // flits and transaction flits that the block has sent and the far end has not acknowledged
+  function automatic int kept_flits(bit transactions_only);
+    int count;
+    int distance;
+    int outstanding;
+    outstanding = int'(10'(monitor.last_new_frp - partner.last_frp));
+    count = 0;
+    foreach (monitor.log_q[i]) begin
+      distance = int'(10'(monitor.log_q[i].frp - partner.last_frp));
+      if (distance == 0 || distance > outstanding) continue;
+      if (!transactions_only || monitor.log_q[i].header[6:0] >= 7'h08) count += int'(monitor.log_q[i].len);
+    end
+    return count;
+  endfunction
+
+  // the far end stays in error abort (its StartRetry bursts lost, its timeout long) while its traffic reaches the block,
+  // whose transaction layer reads it and keeps offering packets, so nothing frees the block's retry buffer until the
+  // far end's second burst is served. A conforming far end never lets the block keep much more than 512 flits, since
+  // the 256 credits bound the unacknowledged transaction flits and the 256 tokens bound the unacknowledged TRETs, so
+  // credits always run out before retry space. We check the free count exactly against what the block has sent.
+  task automatic retry_fill();
+    logic [31:0] data;
+    int start;
+    int free_places;
+    int previous_free;
+    int least_free;
+    int kept;
+    int kept_transactions;
+    int new_before;
+    int quiet_since;
+    int taken_before;
+    int reads;
+    int errors_before;
+    int requests_before;
+    int index;
+    flit_t refused;
+    logic [31:0] last_id;
+
+    errors_before = partner.rx_error_count;
+    requests_before = monitor.sr_flits;
+    partner.retry_timeout = 1500;
+    down_channel.erase_mask = 1 << K_SR;
+    down_channel.erase_count = -1;
+    hit_partner_receiver();
+    start = int'(cycle);
+    while (!partner.rx_abort) begin
+      @(posedge link_clk);
+      if (int'(cycle) - start > 100) fail("retry fill: the far end did not enter error abort");
+    end
+
+    // one-flit packets one per cycle from the far end, so the block owes a token per cycle and sends many TRETs
+    partner.gen_min_len = 1;
+    partner.gen_max_len = 1;
+    partner.gen_gap_pct = 100;
+    partner.gen_gap_min = 1;
+    partner.gen_gap_cycles = 1;
+    partner.gen_enable = 1;
+    partner.gen_left = -1;
+    agent.gen_enable = 1;
+    agent.gen_left = -1;
+    agent.gen_gap_pct = 0;
+
+    // free places only fall while nothing is acknowledged, and never below what the block has sent unacknowledged
+    // (transmit pipeline allowed for)
+    previous_free = 1023;
+    least_free = 1023;
+    reads = 0;
+    new_before = monitor.new_packets;
+    quiet_since = int'(cycle);
+    while (int'(cycle) - quiet_since < 200) begin
+      reg_read(A_CREDITS, data);
+      free_places = int'(data[26:16]);
+      reads++;
+      if (free_places > 1023) fail($sformatf("retry fill: CREDITS reads %0d free retry places", free_places));
+      if (free_places > previous_free)
+        fail($sformatf("retry fill: free retry places rose from %0d to %0d with nothing acknowledged", previous_free,
+                       free_places));
+      if (free_places < 1023 - kept_flits(0) - 64)
+        fail($sformatf("retry fill: %0d free retry places with %0d flits sent unacknowledged", free_places, kept_flits(0)));
+      previous_free = free_places;
+      if (free_places < least_free) least_free = free_places;
+      if (monitor.new_packets != new_before) begin
+        new_before = monitor.new_packets;
+        quiet_since = int'(cycle);
+      end
+      if (int'(cycle) - start > 3000) begin
+        fail("retry fill: the block kept sending new packets");
+        break;
+      end
+    end
+
+    // settled: the block holds what the far end dropped, and refuses the next header for lack of credits
+    taken_before = agent.tx_taken_flits;
+    hclk_cycles(IRQ_WAIT_HCLK);
+    reg_read(A_CREDITS, data);
+    kept = kept_flits(0);
+    kept_transactions = kept_flits(1);
+    $display("INFO retry fill: %0d flits kept (%0d in transaction packets, %0d TRET), CREDITS reads %0d credits and %0d free places, least %0d in %0d reads",
+             kept, kept_transactions, kept - kept_transactions, data[8:0], data[26:16], least_free, reads);
+    if (int'(data[26:16]) != 1023 - kept)
+      fail($sformatf("retry fill: %0d free retry places with %0d flits kept", data[26:16], kept));
+    if (int'(data[8:0]) != 256 - kept_transactions)
+      fail($sformatf("retry fill: %0d transmit credits with %0d transaction flits unreturned", data[8:0], kept_transactions));
+    if (agent.tx_taken_flits != taken_before) fail("retry fill: tl_tx still takes flits with the credits used up");
+    last_id = '1;
+    foreach (monitor.log_q[i])
+      if (monitor.log_q[i].header[6:0] >= 7'h08) last_id = monitor.log_q[i].header[49:18];
+    index = -1;
+    foreach (phobos_scoreboard::expected[DIR_TX][i])
+      if (phobos_scoreboard::expected[DIR_TX][i].id == last_id) index = i;
+    if (index < 0) fail("retry fill: the last packet sent is not among those taken at tl_tx");
+    else if (index + 1 < phobos_scoreboard::expected[DIR_TX].size()) refused = phobos_scoreboard::expected[DIR_TX][index + 1].flits[0];
+    else if (tl_tx_valid[0] && tl_tx_sop[0]) refused = tl_tx_data[127:0];
+    else refused = '0;
+    if (refused == '0) fail("retry fill: no header waiting at tl_tx");
+    else if (int'(f_lng(refused)) <= int'(data[8:0]))
+      fail($sformatf("retry fill: header of %0d flits held with %0d credits left", f_lng(refused), data[8:0]));
+
+    // the far end's next burst gets through: one replay, every packet delivered once, every place freed
+    down_channel.erase_count = 0;
+    start = int'(cycle);
+    while (partner.rx_abort) begin
+      @(posedge link_clk);
+      if (int'(cycle) - start > 2000) fail("retry fill: the far end stayed in error abort");
+    end
+    partner.gen_min_len = 1;
+    partner.gen_max_len = 9;
+    partner.gen_gap_pct = 0;
+    partner.retry_timeout = 1024;
+    link_cycles(300);
+    drain();
+    if (partner.rx_error_count != errors_before + 1)
+      fail($sformatf("retry fill: the far end saw %0d receive errors after the one injected (last: %s)",
+                     partner.rx_error_count - errors_before - 1, partner.last_error));
+    if (monitor.sr_flits != requests_before) fail("retry fill: the block requested a retry");
+    expect_no_loss("retry fill");
+    expect_credits_idle("CREDITS after the retry-buffer fill");
   endtask
 
   // ---------------------------------------------------------------- power-up
@@ -1459,7 +1615,6 @@ module phobos_ll_tb;
     link_cycles(300);
     downs_before = partner.link_down_count;
     partner.reset_link();
-    down_channel.resync();
     partner.drain_rate = 4;
     wait_link_up();
     link_cycles(600);
@@ -1513,6 +1668,139 @@ module phobos_ll_tb;
     drain();
     expect_no_loss("retry corner");
     expect_requests_served("retry corner");
+
+    // attempts counted per entry into error abort, also for an entry right behind a ClearErrorAbort; each pair of
+    // episodes ends in a link failure, which may lose packets
+    attempt_count_episodes();
+    drain();
+  endtask
+
+  // RETRY_LIMIT = 2: each pair of episodes ends in LINK_FAILED, and the second episode, entered on the first replayed
+  // packet right behind the far end's ClearErrorAbort flits, must still get two StartRetry bursts
+  task automatic attempt_count_episodes();
+    localparam int TIMEOUT = 80;
+    int same_group;
+    int next_group;
+    int pairs;
+    bit same;
+    set_ctrl(TIMEOUT, 2);
+    hclk_cycles(IRQ_WAIT_HCLK);
+    same_group = 0;
+    next_group = 0;
+    pairs = 0;
+    while (same_group == 0 || next_group == 0 || pairs < 3) begin
+      if (pairs == 10) begin
+        fail($sformatf("attempt count: error in the same group as the ClearErrorAbort flits %0d times, in the next group %0d times, in %0d pairs",
+                       same_group, next_group, pairs));
+        break;
+      end
+      error_behind_clear_abort(TIMEOUT, 1, same);
+      if (same) same_group++;
+      else next_group++;
+      pairs++;
+    end
+    error_behind_clear_abort(TIMEOUT, 0, same);
+    partner.gen_min_len = 1;
+    partner.gen_gap_min = 1;
+    stop_traffic();
+    set_ctrl(32'h400, 7);
+    hclk_cycles(IRQ_WAIT_HCLK);
+  endtask
+
+  // first episode: the block's first burst is lost when lose_first is set, the next one is served; second episode: an
+  // error in the first replayed flit after the ClearErrorAbort flits, every burst lost until the link fails
+  task automatic error_behind_clear_abort(int timeout, bit lose_first, output bit same);
+    int bursts_before;
+    int served_before;
+    int downs_before;
+    int start;
+    int hit_cycle;
+    int first;
+    int second;
+    int last_burst;
+    logic [31:0] errors_before;
+    logic [31:0] errors;
+
+    // 9-flit packets from the far end at about two flits per cycle, so that its credits outlast one timeout and a
+    // packet is open at about half of the group boundaries when it serves the request
+    traffic(1, 30, 4);
+    partner.gen_min_len = 9;
+    partner.gen_gap_pct = 100;
+    partner.gen_gap_min = 4;
+    partner.gen_gap_cycles = 5;
+    wait_quiet();
+    reg_read(A_RX_ERRORS, errors_before);
+    bursts_before = monitor.burst_cycles.size();
+    served_before = partner.requests_served;
+    downs_before = partner.link_down_count;
+    start = int'(cycle);
+
+    // a transaction header is hit, so the far end has a packet to replay
+    up_channel.erase_mask = 1 << K_SR;
+    up_channel.erase_count = lose_first ? 4 : 0;
+    down_channel.flip_mask = 1 << K_HEAD;
+    down_channel.flip_skip = 0;
+    down_channel.flip_count = 1;
+    while (down_channel.flip_count != 0) begin
+      @(posedge link_clk);
+      if (int'(cycle) - start > 2000) fail("attempt count: no transaction header to hit");
+    end
+    down_channel.flip_mask = (1 << K_HEAD) | (1 << K_BODY) | (1 << K_TRET);
+    down_channel.flip_arm_kind = K_CEA;
+    down_channel.flip_armed = 0;
+    down_channel.flip_skip = 0;
+    down_channel.flip_count = 1;
+    while (partner.requests_served == served_before) begin
+      @(posedge link_clk);
+      if (int'(cycle) - start > 3 * timeout + 200) fail("attempt count: the far end served no request of the first episode");
+    end
+    up_channel.erase_count = -1;
+    while (down_channel.flip_count != 0) begin
+      @(posedge link_clk);
+      if (int'(cycle) - start > 3 * timeout + 400) fail("attempt count: no replayed flit after the ClearErrorAbort flits");
+    end
+    hit_cycle = int'(cycle);
+    same = down_channel.flip_group_kinds[K_CEA];
+
+    // entries into error abort, read while the second episode runs
+    link_cycles(60);
+    reg_read(A_RX_ERRORS, errors);
+    if (errors != errors_before + 2)
+      fail($sformatf("attempt count: RX_ERRORS %0d, was %0d before two entries into error abort", errors, errors_before));
+    while (partner.link_down_count == downs_before) begin
+      @(posedge link_clk);
+      if (int'(cycle) - hit_cycle > 4 * timeout + 200)
+        fail($sformatf("attempt count: no link failure within %0d cycles of the second entry", 4 * timeout + 200));
+    end
+    up_channel.erase_count = 0;
+
+    // bursts per episode, split at the error behind the ClearErrorAbort flits
+    first = 0;
+    second = 0;
+    for (int i = bursts_before; i < monitor.burst_cycles.size(); i++) begin
+      if (monitor.burst_cycles[i] < hit_cycle) first++;
+      else second++;
+    end
+    $display("INFO attempt count: %0d and %0d StartRetry bursts, error in the %s", first, second,
+             same ? string'("group of the last ClearErrorAbort flits") : string'("group after the ClearErrorAbort flits"));
+    if (first != (lose_first ? 2 : 1))
+      fail($sformatf("attempt count: %0d StartRetry bursts in the first episode, expected %0d", first, lose_first ? 2 : 1));
+    if (second != 2)
+      fail($sformatf("attempt count: %0d StartRetry bursts after an error right behind a ClearErrorAbort, expected 2 with RETRY_LIMIT = 2",
+                     second));
+    else begin
+      last_burst = monitor.burst_cycles[monitor.burst_cycles.size() - 1];
+      if (monitor.burst_cycles[monitor.burst_cycles.size() - 2] - hit_cycle > 20)
+        fail("attempt count: first burst of the second episode late");
+      if (last_burst - monitor.burst_cycles[monitor.burst_cycles.size() - 2] < timeout - 2 ||
+          last_burst - monitor.burst_cycles[monitor.burst_cycles.size() - 2] > timeout + 12)
+        fail("attempt count: second episode bursts not one RETRY_TIMEOUT apart");
+      if (monitor.down_start_cycle - last_burst < timeout - 2 || monitor.down_start_cycle - last_burst > timeout + 12)
+        fail($sformatf("attempt count: link failure %0d cycles after the last burst, expected %0d",
+                       monitor.down_start_cycle - last_burst, timeout));
+    end
+    wait_link_up();
+    link_cycles(40);
   endtask
 
   task automatic error_after_clear_abort(int t);

@@ -52,11 +52,6 @@ package phobos_tb_pkg;
     logic [8:0][127:0]  flits;
   } packet_t;
 
-  typedef struct packed {
-    int          remaining;
-    logic [31:0] id;
-  } parse_t;
-
   // run state
   longint unsigned cycle = 0;
   longint unsigned hcycle = 0;
@@ -70,6 +65,10 @@ package phobos_tb_pkg;
   int              worst_replay_latency = -1;
   int              rx_latency_samples = 0;
   int              replay_latency_samples = 0;
+
+  // throughput window, cycles from window_start up to but not including window_end
+  int              window_start = -1;
+  int              window_end = -1;
 
   // with +explore the run goes on after the first failure, for debugging
   function automatic void fail(string reason);
@@ -209,44 +208,6 @@ package phobos_tb_pkg;
     p.flits[0][50] = 1'(dir);
     p.flits[len - 1][127:64] = '0;
     return p;
-  endfunction
-
-  // framing of a clean stream, for the tags that travel with the data
-  function automatic void parse_group(inout parse_t state, input logic [511:0] group, output tag_t [3:0] tags);
-    flit_t f;
-    int lng;
-    for (int lane = 0; lane < 4; lane++) begin
-      f = group[lane*128 +: 128];
-      tags[lane] = '0;
-      // a packet cut by a link clear is followed by INIT groups
-      if (state.remaining > 0 && lane == 0 && f_cmd(f) == CMD_INIT && group[511:128] == '0 && good_single(f))
-        state.remaining = 0;
-      if (state.remaining > 0) begin
-        state.remaining--;
-        tags[lane].kind = 4'(K_BODY);
-        tags[lane].id = state.id;
-        tags[lane].tail = (state.remaining == 0);
-      end else if (f_cmd(f) == CMD_NULL) begin
-        tags[lane].kind = 4'(K_NULL);
-      end else if (f_cmd(f) >= 7'h08) begin
-        lng = int'(f_lng(f));
-        if (lng < 1 || lng > 9) lng = 1;
-        state.remaining = lng - 1;
-        state.id = f_id(f);
-        tags[lane].kind = 4'(K_HEAD);
-        tags[lane].id = f_id(f);
-        tags[lane].tail = (lng == 1);
-      end else begin
-        tags[lane].tail = 1;
-        case (f_cmd(f))
-          CMD_PRET:  tags[lane].kind = 4'(K_PRET);
-          CMD_TRET:  tags[lane].kind = 4'(K_TRET);
-          CMD_IRTRY: tags[lane].kind = f[16] ? 4'(K_SR) : 4'(K_CEA);
-          CMD_INIT:  tags[lane].kind = 4'(K_INIT);
-          default:   tags[lane].kind = 4'(K_BAD);
-        endcase
-      end
-    end
   endfunction
 
 endpackage

@@ -37,6 +37,8 @@ module phobos_tl_agent
   // observations
   int tx_taken_flits = 0;
   int rx_taken_flits = 0;
+  int window_rx_flits = 0;
+  int window_rx_short = 0;
 
   packet_t source[$];
   packet_t staged[$];
@@ -216,6 +218,14 @@ module phobos_tl_agent
     end
 
     rx_taken = tl_rx_valid != 0 && tl_rx_ready;
+    if (now >= window_start && now < window_end) begin
+      if (rx_taken) window_rx_flits += $countones(tl_rx_valid);
+      if (!rx_taken || tl_rx_valid != 4'hF) begin
+        window_rx_short++;
+        if (tl_rx_ready)
+          $display("INFO receive gap at cycle %0d with tl_rx_ready high: tl_rx_valid %b", now, tl_rx_valid);
+      end
+    end
     if (rx_taken) begin
       for (int lane = 0; lane < 4; lane++) begin
         if (!tl_rx_valid[lane]) continue;

@@ -7,8 +7,7 @@
 -- the reference model. Channels corrupt (a corruption may swallow the next message, as a
 -- misframed header does) but never lose a message silently. A run of NULL flits long enough
 -- for a timer expiry is one GAP message. INIT_GUARD is modelled by its effect: it covers every
--- INIT flit sent within one round trip of the event that starts it, and the single INIT with
--- FLAG_A = 1 of a far end that comes up once on an INIT from before this end's reset.
+-- INIT flit sent within one round trip of the event that starts it.
 -- CONFIG 0 checks up to two faults while both ends are up, CONFIG 1 a reset followed by at
 -- most one fault, both with bursts of one message, and CONFIG 2 the return to idle after one
 -- fault or one reset, with bursts of two messages.
@@ -471,9 +470,9 @@ var ok: boolean;
 begin
   m := c.slot[0];
   pop(c);
-  -- An end that still holds an INIT with FLAG_A = 1 from before the far end's reset comes up
-  -- once and is cleared by the next INIT, within the far end's guard.
-  if m.kind = INIT & !m.flag_a & !m.old & !(e.link = STEP2 & e.init_set_received) then
+
+  -- new far-end INIT heard
+  if m.kind = INIT & !m.flag_a & !m.old then
     e.stale_out := false;
   endif;
 
@@ -484,9 +483,8 @@ begin
       if e.link = STEP1 then
         e.link := STEP2;
       endif;
-      if m.flag_a then
-        e.init_set_received := true;
-      endif;
+      -- FLAG_A = 0 cancels an earlier FLAG_A = 1, since the far end has been reset in between
+      e.init_set_received := m.flag_a;
       check_up(e);
     endif;
     return;

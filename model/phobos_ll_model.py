@@ -191,12 +191,13 @@ class LinkEnd:
     """One Phobos-LL block, stepped one flit group per link_clk cycle.
 
     The options after retry_limit break one receive rule each (a guard of 0 cycles, no run gap,
-    no SEQ, FRP or input-buffer check), so that the tests can show that they catch the fault.
+    no SEQ, FRP or input-buffer check, no cancel of an INIT with FLAG_A = 1 by a later one with
+    FLAG_A = 0), so that the tests can show that they catch the fault.
     """
 
     def __init__(self, name="end", tail_slots=4, retry_timeout=64, retry_limit=7,
                  init_guard_cycles=INIT_GUARD, run_gap_cycles=RUN_GAP, check_seq=True, check_frp=True,
-                 check_overflow=True):
+                 check_overflow=True, cancel_init=True):
         self.name = name
         self.tail_slots = tail_slots
         self.retry_timeout = max(retry_timeout, 64)
@@ -206,6 +207,7 @@ class LinkEnd:
         self.check_seq = check_seq
         self.check_frp = check_frp
         self.check_overflow = check_overflow
+        self.cancel_init = cancel_init
         self.tl_tx = deque()
         self.tl_rx = []
         self.tl_rx_ready = lambda: True
@@ -424,6 +426,8 @@ class LinkEnd:
             self.init_seen = True
             if field(flit, FLAG_A_BIT, 1):
                 self.init_set_received = True
+            elif self.cancel_init:
+                self.init_set_received = False
 
     def _receive_down(self, flit):
         self._accept_init(flit)

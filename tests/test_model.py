@@ -282,6 +282,31 @@ def test_late_init_clears_and_restarts_at_step_3():
     assert end.up
 
 
+def test_init_from_before_far_end_reset_is_cancelled():
+    # b leaves its guard later than a, so the first INIT that b takes has FLAG_A = 1. a is reset
+    # right after sending it, so b receives that INIT and then a new INIT with FLAG_A = 0 before
+    # b has sent FLAG_A = 1 itself.
+    link = m.Link(delay=3, **BROKEN)
+    b_guard_end = m.INIT_GUARD + 10
+    link.b.hold = b_guard_end
+    link.run(b_guard_end - link.delay + 1)
+    assert link.a.init_set_sent and not link.b.init_seen
+    link.a.reset()
+    reset_cycle = link.cycle
+    link.run(link.delay)
+    assert link.b.init_set_received and not link.b.init_set_sent
+    link.step()
+    assert not link.b.init_set_received
+
+    # b comes up once, after a, and is never cleared
+    assert link.run_until(lambda: link.a.up and link.b.up, 800)
+    b_events = [event for cycle, event in link.b.events if cycle >= reset_cycle]
+    a_up = [cycle for cycle, event in link.a.events if event == "link up"]
+    b_up = [cycle for cycle, event in link.b.events if event == "link up"]
+    assert b_events == ["link up"]
+    assert b_up[0] > a_up[0]
+
+
 def test_c3_one_end_reset_reinitializes_both():
     link = up_link()
     sent_before = payloads(40, 9)
@@ -334,6 +359,7 @@ BREAKAGES = [
     ({"check_overflow": False}, [test_c1_corrupted_header_in_full_input_buffer]),
     ({"run_gap_cycles": None}, [test_c2_repeated_start_retry_delivers_once]),
     ({"init_guard_cycles": 0}, [test_init_ignored_during_guard_after_reset, test_late_init_clears_and_restarts_at_step_3]),
+    ({"cancel_init": False}, [test_init_from_before_far_end_reset_is_cancelled]),
 ]
 
 

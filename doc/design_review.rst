@@ -111,7 +111,7 @@ test or run that covers it. Bench runs are named by their plusargs
      - medium
      - While down, a block holds an INIT with FLAG_A = 1 from before a far-end reset and comes up on it, pairing with a session that no longer exists. Found by the message model.
      - An INIT with FLAG_A = 0 received while down cancels an earlier one with FLAG_A = 1.
-     - Open: the message model as run covers this case with an assumption on the guard instead of the rule, and no bench run is aimed at it.
+     - Bench run test=powerup (a FLAG_A = 1 INIT followed at once by the far end's reset and its FLAG_A = 0 INIT), the message model's reset configuration, which delivers a packet from another session without the rule, and a reference-model test.
    * - M6
      - medium
      - With a single transaction input register and a registered tl_tx_ready, a 9-flit packet taken just before a StartRetry delays the first replayed flit to cycle 13. Found by the pipeline model.

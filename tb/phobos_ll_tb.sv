@@ -1318,6 +1318,107 @@ module phobos_ll_tb;
       fail($sformatf("IRQ_STATUS %08h for events recorded while hclk was stopped", status));
     expect_no_loss("hclk stopped");
     late_init();
+    init_cancel();
+  endtask
+
+  // the block, past its guard with the far end's INIT flits erased, gets exactly one INIT with FLAG_A = 1, and the far
+  // end is reset before its next group, so an INIT with FLAG_A = 0 follows before the block has sent FLAG_A = 1
+  task automatic init_cancel();
+    int start;
+    int now;
+    int stale_cycle;
+    int cancel_cycle;
+    int fresh_cycle;
+    int flag_cycle;
+    int lost_before;
+    int delivered_rx;
+    int delivered_tx;
+    int errors_before;
+    int requests_before;
+    flit_t rx_flit;
+    logic [511:0] tx_group;
+    logic tx_ready;
+
+    drain();
+    lost_before = phobos_scoreboard::lost[DIR_RX] + phobos_scoreboard::lost[DIR_TX];
+    delivered_rx = phobos_scoreboard::delivered[DIR_RX];
+    delivered_tx = phobos_scoreboard::delivered[DIR_TX];
+    errors_before = partner.rx_error_count;
+    requests_before = monitor.sr_flits;
+
+    // block reset and held at step 1 past its guard, far end at step 2
+    down_channel.erase_mask = 1 << K_INIT;
+    down_channel.erase_count = -1;
+    pulse_link_reset(4);
+    link_cycles(INIT_GUARD + 150);
+    if (partner.is_up() || !partner.sent_flag_a) fail("INIT cancel: the far end is not sending INIT with FLAG_A = 1");
+    if (!monitor.tx_down || monitor.down_flag_cycle >= 0) fail("INIT cancel: the block left step 1 with no INIT received");
+
+    // packets wait on both sides for the link
+    agent.gen_enable = 1;
+    agent.gen_left = 6;
+    partner.gen_enable = 1;
+    partner.gen_left = 6;
+
+    // one INIT with FLAG_A = 1 passes, then the far end is reset
+    @(posedge link_clk);
+    #0.1;
+    down_channel.erase_count = 0;
+    partner.reset_link();
+
+    // the block answers with FLAG_A = 1 but stays down until the far end's new session says FLAG_A = 1
+    stale_cycle = -1;
+    cancel_cycle = -1;
+    fresh_cycle = -1;
+    flag_cycle = -1;
+    start = int'(cycle);
+    while (fresh_cycle < 0) begin
+      @(posedge link_clk);
+      now = int'(cycle);
+      rx_flit = phy_rx_data[127:0];
+      tx_group = phy_tx_data;
+      tx_ready = tl_tx_ready;
+      if (f_cmd(rx_flit) == CMD_INIT && rx_flit[16] && stale_cycle < 0) stale_cycle = now;
+      else if (f_cmd(rx_flit) == CMD_INIT && !rx_flit[16] && stale_cycle >= 0 && cancel_cycle < 0) cancel_cycle = now;
+      else if (f_cmd(rx_flit) == CMD_INIT && rx_flit[16] && cancel_cycle >= 0) fresh_cycle = now;
+      #0.1;
+      if (!monitor.tx_down)
+        fail($sformatf("INIT cancel: the block left INIT groups at cycle %0d, before the far end's new session said FLAG_A = 1 (stale INIT at cycle %0d)",
+                       monitor.up_cycle, stale_cycle));
+      if (tx_ready !== 1'b0) fail($sformatf("INIT cancel: tl_tx_ready high at cycle %0d while down", now));
+      if (tx_group[16] && flag_cycle < 0) flag_cycle = now;
+      if (!tx_group[16] && flag_cycle >= 0)
+        fail($sformatf("INIT cancel: the block sent FLAG_A = 0 at cycle %0d after it had seen an INIT", now));
+      if (now - start > INIT_GUARD + 200) begin
+        fail("INIT cancel: no INIT with FLAG_A = 1 from the far end after its reset");
+        break;
+      end
+    end
+
+    // one stale INIT ahead of the cancel, and the block's own FLAG_A = 1 no earlier than the cancel
+    if (cancel_cycle != stale_cycle + 1)
+      fail($sformatf("INIT cancel: INIT with FLAG_A = 1 at cycle %0d and FLAG_A = 0 at cycle %0d, expected back to back",
+                     stale_cycle, cancel_cycle));
+    if (flag_cycle < cancel_cycle)
+      fail($sformatf("INIT cancel: the block sent FLAG_A = 1 at cycle %0d, before the INIT with FLAG_A = 0 reached it at cycle %0d",
+                     flag_cycle, cancel_cycle));
+    wait_link_up();
+    $display("INFO INIT cancel: stale INIT at cycle %0d, cancel at %0d, FLAG_A = 1 sent from %0d, new session at %0d, up at %0d",
+             stale_cycle, cancel_cycle, flag_cycle, fresh_cycle, monitor.up_cycle);
+
+    // every packet once, SEQ from 1 on both sides
+    link_cycles(300);
+    drain();
+    if (phobos_scoreboard::lost[DIR_RX] + phobos_scoreboard::lost[DIR_TX] != lost_before)
+      fail("INIT cancel: packets lost across the far end's reset");
+    if (phobos_scoreboard::delivered[DIR_RX] - delivered_rx != 6 || phobos_scoreboard::delivered[DIR_TX] - delivered_tx != 6)
+      fail($sformatf("INIT cancel: %0d/%0d packets delivered (tl_rx/partner), expected 6 each way",
+                     phobos_scoreboard::delivered[DIR_RX] - delivered_rx, phobos_scoreboard::delivered[DIR_TX] - delivered_tx));
+    if (monitor.log_q.size() == 0 || monitor.log_q[0].seq != 3'd1)
+      fail("INIT cancel: the block's first packet after link-up does not carry SEQ 1");
+    if (partner.rx_error_count != errors_before)
+      fail($sformatf("INIT cancel: the far end saw a receive error (last: %s)", partner.last_error));
+    if (monitor.sr_flits != requests_before) fail("INIT cancel: the block requested a retry after link-up");
   endtask
 
   // the far end misses the block's INIT with FLAG_A = 1 and stays down sending its own, so the block comes up alone,

@@ -52,7 +52,7 @@ Figures
      - 4.000
      - at least 4.0
    * - bench_tx_flits_per_cycle
-     - 3.999
+     - 3.999, and 4.000 from e0edb88
      - at least 4.0
    * - bench_rx_latency_cycles
      - 8
@@ -73,10 +73,14 @@ Figures
      - passed
      - 14 of 20
 
-The transmit figure of 3.999 comes from counting whole packets at the far
-end, so a packet that straddles the edge of the 2,400-cycle window is lost to
-the count. The bench is being changed to count flits on the wire each cycle,
-and the goal stays open until it shows 4.0 or a real gap.
+The transmit figure of 3.999 came from counting whole packets at the far
+end, so a packet that straddled the edge of the 2,400-cycle window was lost
+to the count. At commit e0edb88 the bench counts transaction flits at
+phy_tx_data and tl_rx in every cycle of the same window, and both directions
+carry 9,600 flits in 2,400 cycles, 4.000 flits per cycle, with no short
+group. The same commit fills the retry buffer as far as a far end that keeps
+the protocol can (454 of 1,023 places, since credits and tokens bind first)
+and checks the StartRetry attempt count of each error-abort episode.
 
 Sign-off's lines::
 

@@ -307,6 +307,22 @@ $(DRT_DIR)/stamp: $(GRT_DB) FORCE
 $(DRT_DB): $(DRT_DIR)/stamp
 	$(call run,$(DRT_DIR)/route.log,$(OPENROAD_RUN) flow/detail_route.tcl)
 
+# timing ECO on the routed block
+ECO_DIR := $(FLOW_DIR)/eco
+ECO_DB := $(ECO_DIR)/$(TOP).odb
+export ECO_DIR ECO_DB ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_DRT_END_ITERATION
+ECO_INPUTS := $(DRT_DB) $(OPENROAD_COMMON) flow/eco.tcl $(SDC_FUNC)
+ECO_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_DRT_END_ITERATION FILL_CELLS NUM_THREADS
+
+.PHONY: eco
+eco: $(ECO_DB)
+
+$(ECO_DIR)/stamp: $(DRT_DB) FORCE
+	$(call stamp,$(ECO_INPUTS),$(ECO_SETTINGS))
+
+$(ECO_DB): $(ECO_DIR)/stamp
+	$(call run,$(ECO_DIR)/eco.log,$(OPENROAD_RUN) flow/eco.tcl)
+
 # fill, extraction, final views and GDS
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_ODB := $(FINAL_DIR)/$(TOP).odb

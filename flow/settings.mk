@@ -76,6 +76,11 @@ GRT_CONGESTION_ITERATIONS = 50
 # detailed route
 DRT_END_ITERATION = 64
 
+# timing ECO after routing
+ECO_SETUP_MARGIN_PS = 0
+ECO_HOLD_MARGIN_PS = 5
+ECO_DRT_END_ITERATION = 64
+
 # fill and final views
 # Each Vt's rows of implant take fill of their own Vt.
 FILL_CELLS = $(foreach vt,$(subst VT,,$(SYNTH_VT)),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))

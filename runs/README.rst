@@ -40,3 +40,13 @@ SRAM views is an estimate.
      - 0 router markers (KLayout deck not run)
      - not counted
      - not measured
+   * - `first post-route ECO <eco_first_try.rst>`_
+     - (uncommitted flow/eco.tcl, on the first route)
+     - stopped at RSZ-0074 before any change
+     - -57.2
+     - -5,270
+     - -9.2
+     - 0
+     - not rerouted
+     - unchanged
+     - unchanged

@@ -41,7 +41,7 @@ SRAM views is an estimate.
      - not counted
      - not measured
    * - `first post-route ECO <eco_first_try.rst>`_
-     - (uncommitted flow/eco.tcl, on the first route)
+     - d4afc2f (on the first route)
      - stopped at RSZ-0074 before any change
      - -57.2
      - -5,270
@@ -50,3 +50,13 @@ SRAM views is an estimate.
      - not rerouted
      - unchanged
      - unchanged
+   * - `second route <second_route.rst>`_
+     - 9d28870
+     - routed, filled, GDS
+     - -57.2
+     - -3,238
+     - +1.6
+     - 0
+     - 0 router markers
+     - 63,172
+     - 9,273 of standard cells

@@ -54,3 +54,13 @@ name = ["scan_in*", "scan_out*", "scan_clk"]
 modes = ["func"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "no register has a field in these bits, which are also 0 in ID (0x504C_0001), so they always read as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "an AHB-Lite slave with no wait states treats NONSEQ and SEQ alike, so only HTRANS[1] matters, and no writable field lies above bit 19"

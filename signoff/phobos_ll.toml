@@ -36,7 +36,9 @@ modes = ["func"]
 reason = "link_rst_n is asynchronous at the pin and passes the two-stage reset_sync"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 [[crossing]]
 scheme = "synchroniser"

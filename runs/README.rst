@@ -60,3 +60,13 @@ SRAM views is an estimate.
      - 0 router markers
      - 63,172
      - 9,273 of standard cells
+   * - `first sign-off groups <first_signoff.rst>`_
+     - 9d28870 (second route)
+     - sign-off timing, layout, decks, logic
+     - -57.2
+     - -4,447 over 404 endpoints
+     - -67.6 (shift, SS)
+     - 0
+     - about 5,700 checker markers; 21,235 deck markers
+     - 63,172
+     - 9,273 of standard cells

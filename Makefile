@@ -357,3 +357,17 @@ $(FINAL_GDS): $(FINAL_DEF)
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$(FINAL_GDS) -rd tech_file=$(FINAL_LYT) -rd layer_map= \
 	  -r $(ORFS_UTIL)/def2stream.py)
 	@! grep -q '^\[ERROR\]' $(FINAL_DIR)/gds.log
+
+# Full build and sign-off: every result from a clean checkout to GDS, then the sign-off
+# command and the project's own checks. It takes over an hour and runs outside CI; each
+# step runs even if an earlier one fails, and the target fails if any of them did.
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(NUM_THREADS) || status=1; \
+	$(MAKE) check-clocks CLOCK_CHECK_DB=$(FINAL_ODB) CLOCK_CHECK_SPEF_ss=$(FINAL_SPEF) CLOCK_CHECK_SPEF_ff=$(FINAL_SPEF) || status=1; \
+	$(MAKE) check-cells CELLS_CHECK_DB=$(FINAL_ODB) || status=1; \
+	$(MAKE) check-scan SCAN_CHECK_DB=$(FINAL_ODB) || status=1; \
+	$(MAKE) check-x || status=1; \
+	$(MAKE) check-power POWER_CHECK_DB=$(FINAL_ODB) POWER_SPEF=$(FINAL_SPEF) || status=1; \
+	exit $$status

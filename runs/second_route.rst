@@ -7,6 +7,9 @@ buffers scan_en at placement) taken through the whole flow with
 rebuilt clock tree, CTS repair, global and detailed route, fill, extraction
 and the GDS stream.
 
+.. image:: images/routed_second.png
+   :width: 600
+
 .. list-table::
    :header-rows: 1
 

@@ -268,7 +268,7 @@ module phobos_ll_tb;
     end
   end
 
-  // ---------------------------------------------------------------- helpers
+  // ---------------------------------------------------------------- common tasks
 
   task automatic link_cycles(int count);
     repeat (count) @(posedge link_clk);

@@ -75,6 +75,19 @@ The router's own count was zero, but sign-off's checker, which reads every
 rule of the technology LEF, finds corner-spacing markers on M2 to M5, and the
 KLayout deck finds the V1 enclosure rule broken almost everywhere. Both point
 at the router's settings for ASAP7 rather than at congestion, since global
-route had no overflow. The 11 missing wires and the parasitics gap were not
-traced yet. The power and IR checks first stopped because the configuration
-named the workload run without its seed, which is fixed in the configuration.
+route had no overflow. The 11 missing wires were not traced yet. The power and IR checks first
+stopped because the configuration named the workload run without its seed.
+With that fixed they stop again::
+
+    error run: the parasitics do not fit the layout (pin phy_tx_data[412]:8 not found)
+
+Synthesis renames every flop after the net it drives, so the output register
+of phy_tx_data[412] is an instance called phy_tx_data[412], and the port net
+behind its output buffer has the same name. A SPEF node of that net, such as
+phy_tx_data[412]:8, then reads as a pin of the instance. The 1,063 nets
+without full parasitics are about the number of port nets with registers
+(512 of phy_tx_data, 512 of tl_rx_data, the tl_rx marks and the AHB outputs),
+so the same clash very likely explains the parasitics miss. This was read
+from the files and not yet tested: the port registers need names of their
+own in synthesis, which changes names that the constraints and the crossing
+list use.

@@ -1,0 +1,45 @@
+Own checks seen to fail
+=======================
+
+Each check that the project writes was run once on a bad input and failed,
+as below. The inputs were made in build folders and are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - scripts/check_floorplan.py
+     - a chain list with chain 3 cut by 101 flops; settings with CORE_UTILIZATION = 0.70; a database path that does not exist
+     - exit 1 on chain length and flop count, on utilization, and on the missing file
+   * - make ci-flow checks (flow/check_flow.tcl)
+     - unmatched SDC objects and unconstrained endpoints during development
+     - stopped the flow each time
+   * - scripts/check_clocks.py
+     - a table with zero offsets; an FF offset of -20 ps; a missing file; an unparsable line
+     - skew and offset failures; exit 2 on the missing file and the bad line
+   * - scripts/scan_shift_sim.py
+     - chain 5 with one scan input tied to 0; chain 3 with one flop bypassed; yosys missing from PATH; a missing chain list; a 3 s time-out
+     - "pattern never arrives"; "arrives after 607 cycles" against 608; exit 1 on the others
+   * - scripts/reset_x_sim.py
+     - a copy of the RTL without the up_q reset in link_control; an older Icarus
+     - 693 unknown outputs (tl_tx_ready = x); stops on the version
+   * - scripts/cell_mix.py
+     - a missing database; an SLVT limit below the real share
+     - exit 1
+   * - scripts/power_ratio.py
+     - a missing SPEF; a bench run without BENCH PASS
+     - exit 1
+   * - bench CRC check against tests/cases/crc_vectors.hex
+     - a wrong CRC, a wrong flit, a wrong count, a short file, a missing file
+     - BENCH FAIL at cycle 0
+   * - bench throughput, retry fill, attempt count, stale INIT and interrupt checks
+     - deliberate edits of the bench (gaps in the workload, a wrong free count, RETRY_LIMIT 3, the far end's reset removed, a wrong error count)
+     - each run failed with its message, and the edits were reverted
+   * - tests/test_model.py
+     - the reference model without its FRP, SEQ or overflow check, without the run gap, without the INIT guard or without the INIT cancel
+     - a key test fails for each, which the suite itself asserts
+   * - model/Makefile
+     - retry_pipeline with the latency limit set to 10; link_messages without the INIT cancel
+     - "No error found" missing, exit 2; a packet from another session delivered

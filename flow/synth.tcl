@@ -44,9 +44,14 @@ opt -purge
 clockgate -pos $::env(SYNTH_CLOCKGATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(SYNTH_CLOCKGATE_MIN_FLOPS)
 
 # Register names. A flop takes the name of the net it drives, which is the higher
-# level's name where a port passes it on (link_rst, u_ahb_regs.cfg_ack_sync).
+# level's name where a port passes it on (link_rst, u_ahb_regs.cfg_ack_sync). A flop
+# that drives an output port directly takes the port bit's name with _reg appended
+# (phy_tx_data[412]_reg): with the port's own name, the extracted parasitics' nodes of
+# the port net (phy_tx_data[412]:8) would read as pins of the register.
 splitnets
-yosys rename -wire -move-to-cell t:*DFF*
+select -set port_registers o:* %ci1 t:*DFF* %i
+yosys rename -wire -suffix _reg @port_registers
+yosys rename -wire -move-to-cell t:*DFF* @port_registers %d
 
 # flops from the first Vt, never DFFHQx4, which has no scan twin
 set dont_use_args {}

@@ -180,13 +180,13 @@ CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 ci: ci-bench ci-model ci-flow ci-early
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY) --out $(SIGNOFF_OUT)/bench -j $(NUM_THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --only $(CI_SIGNOFF_ONLY) --out $(SIGNOFF_OUT)/bench -j $(NUM_THREADS)
 
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 
 ci-early: $(STITCH_DB)
-	signoff run $(SIGNOFF_CONFIG) --early $(STITCH_DB) --out $(SIGNOFF_OUT)/early -j $(NUM_THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --early $(STITCH_DB) --out $(SIGNOFF_OUT)/early -j $(NUM_THREADS)
 
 # protocol models, outside CI
 model:
@@ -195,7 +195,7 @@ model:
 # Own checks beside sign-off: scan shift, reset X, cell mix and idle power. They take the
 # routed database once it exists and the placed one until then, or another by name:
 # make check-scan SCAN_CHECK_DB=build/flow/stitch/stitched.odb
-FINAL_DB := build/flow/final/$(TOP).odb
+FINAL_DB := $(FLOW_DIR)/final/$(TOP).odb
 CHECKS_OUT := build/checks
 CHECK_THREADS ?= 4
 CHECKS_DB ?= $(if $(wildcard $(FINAL_DB)),$(FINAL_DB),$(PLACED_DB))
@@ -275,17 +275,33 @@ check-clocks:
 	$(PYTHON) scripts/check_clocks.py --ss $(CLOCK_CHECK_DIR)/arrivals_ss.csv --ff $(CLOCK_CHECK_DIR)/arrivals_ff.csv \
 	  --offsets $(CLOCK_OFFSETS) | tee $(CLOCK_CHECK_DIR)/check_clocks.txt
 
-# global route
+# hold repair in scan shift, with the shift SDC alone
+SHIFT_DIR := $(FLOW_DIR)/shift_hold
+SHIFT_DB := $(SHIFT_DIR)/shift_hold.odb
+export SHIFT_DIR SHIFT_DB SHIFT_HOLD_MARGIN_PS
+SHIFT_INPUTS := $(CTS_DB) $(OPENROAD_COMMON) flow/shift_hold.tcl $(SDC_SHIFT)
+SHIFT_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER SHIFT_HOLD_MARGIN_PS NUM_THREADS
+
+.PHONY: shift_hold
+shift_hold: $(SHIFT_DB)
+
+$(SHIFT_DIR)/stamp: $(CTS_DB) FORCE
+	$(call stamp,$(SHIFT_INPUTS),$(SHIFT_SETTINGS))
+
+$(SHIFT_DB): $(SHIFT_DIR)/stamp
+	$(call run,$(SHIFT_DIR)/shift_hold.log,$(OPENROAD_RUN) flow/shift_hold.tcl)
+
+# global route, with repair on its parasitics
 GRT_DIR := $(FLOW_DIR)/global_route
 GRT_DB := $(GRT_DIR)/global_route.odb
-export GRT_DIR GRT_DB GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS
-GRT_INPUTS := $(CTS_DB) $(OPENROAD_COMMON) flow/global_route.tcl $(SDC_FUNC)
-GRT_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS NUM_THREADS
+export GRT_DIR GRT_DB GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS GRT_SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS
+GRT_INPUTS := $(SHIFT_DB) $(OPENROAD_COMMON) flow/global_route.tcl $(SDC_FUNC)
+GRT_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS GRT_SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS NUM_THREADS
 
 .PHONY: global_route
 global_route: $(GRT_DB)
 
-$(GRT_DIR)/stamp: $(CTS_DB) FORCE
+$(GRT_DIR)/stamp: $(SHIFT_DB) FORCE
 	$(call stamp,$(GRT_INPUTS),$(GRT_SETTINGS))
 
 $(GRT_DB): $(GRT_DIR)/stamp
@@ -310,9 +326,9 @@ $(DRT_DB): $(DRT_DIR)/stamp
 # timing ECO on the routed block
 ECO_DIR := $(FLOW_DIR)/eco
 ECO_DB := $(ECO_DIR)/$(TOP).odb
-export ECO_DIR ECO_DB ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_DRT_END_ITERATION
+export ECO_DIR ECO_DB ECO_SETUP_MARGIN_PS
 ECO_INPUTS := $(DRT_DB) $(OPENROAD_COMMON) flow/eco.tcl $(SDC_FUNC)
-ECO_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_DRT_END_ITERATION FILL_CELLS NUM_THREADS
+ECO_SETTINGS := ECO_SETUP_MARGIN_PS NUM_THREADS
 
 .PHONY: eco
 eco: $(ECO_DB)
@@ -332,7 +348,7 @@ FINAL_SPEF := $(FINAL_DIR)/$(TOP).spef
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 FINAL_LYT := $(FINAL_DIR)/$(TOP).lyt
 export FINAL_DIR FINAL_ODB FINAL_DEF FINAL_VERILOG FINAL_SPEF FILL_CELLS FINAL_REMOVE_CELLS
-FINAL_INPUTS := $(DRT_DB) $(OPENROAD_COMMON) flow/final.tcl $(SDC_FUNC)
+FINAL_INPUTS := $(ECO_DB) $(OPENROAD_COMMON) flow/final.tcl $(SDC_FUNC)
 FINAL_SETTINGS := FILL_CELLS FINAL_REMOVE_CELLS NUM_THREADS
 GDS_LEFS = $(IMAGE_LEFS)
 GDS_CELLS = $(foreach vt,$(subst VT,,$(SYNTH_VT)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -342,7 +358,7 @@ ORFS_UTIL = $(PLATFORM_DIR)/../../util
 .PHONY: final
 final: $(FINAL_GDS)
 
-$(FINAL_DIR)/stamp: $(DRT_DB) FORCE
+$(FINAL_DIR)/stamp: $(ECO_DB) FORCE
 	$(call stamp,$(FINAL_INPUTS),$(FINAL_SETTINGS))
 
 $(FINAL_ODB) $(FINAL_DEF) $(FINAL_VERILOG) &: $(FINAL_DIR)/stamp
@@ -358,13 +374,32 @@ $(FINAL_GDS): $(FINAL_DEF)
 	  -r $(ORFS_UTIL)/def2stream.py)
 	@! grep -q '^\[ERROR\]' $(FINAL_DIR)/gds.log
 
+# Hand-off views for chip integration: GDS, LEF, a Liberty timing view for each corner
+# (one session a corner), the netlist, SPEF, both modes' SDC and the clock offset table
+HANDOFF_DIR := $(FLOW_DIR)/handoff
+HANDOFF_CORNERS := ss tt ff
+export HANDOFF_DIR FINAL_ODB
+
+.PHONY: handoff
+handoff: $(FINAL_GDS) $(FINAL_ODB)
+	@mkdir -p $(HANDOFF_DIR)
+	$(call run,$(HANDOFF_DIR)/abstract.log,$(OPENROAD_RUN) flow/handoff_abstract.tcl)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner $(OPENROAD_RUN) flow/handoff_view.tcl > $(HANDOFF_DIR)/view_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/view_$$corner.log; exit 1; }; \
+	  test -s $(HANDOFF_DIR)/$(TOP)_$$corner.lib; \
+	done
+	cp $(FINAL_GDS) $(FINAL_VERILOG) $(FINAL_SPEF) $(SDC_FUNC) $(SDC_SHIFT) $(CLOCK_OFFSETS) $(HANDOFF_DIR)/
+	@ls -l $(HANDOFF_DIR)
+
 # Full build and sign-off: every result from a clean checkout to GDS, then the sign-off
 # command and the project's own checks. It takes over an hour and runs outside CI; each
 # step runs even if an earlier one fails, and the target fails if any of them did.
 .PHONY: signoff
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(NUM_THREADS) || status=1; \
+	$(MAKE) handoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/full -j $(NUM_THREADS) || status=1; \
 	$(MAKE) check-clocks CLOCK_CHECK_DB=$(FINAL_ODB) CLOCK_CHECK_SPEF_ss=$(FINAL_SPEF) CLOCK_CHECK_SPEF_ff=$(FINAL_SPEF) || status=1; \
 	$(MAKE) check-cells CELLS_CHECK_DB=$(FINAL_ODB) || status=1; \
 	$(MAKE) check-scan SCAN_CHECK_DB=$(FINAL_ODB) || status=1; \

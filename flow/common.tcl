@@ -39,6 +39,22 @@ proc read_libraries {} {
 
 # The kit's extraction values; M8 and M9 get the rules' resistance so that the drop
 # analysis runs at all.
+# One corner alone (ss, tt or ff), for views that must not mix corners
+proc read_corner_libraries {corner} {
+  global lib_dir vt_list macros
+  set kit_corner [string toupper $corner]
+  define_corners $corner
+  foreach vt $vt_list {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_211120.lib.gz $lib_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_220122.lib.gz]
+    }
+    read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_*.lib]
+  }
+  foreach macro $macros {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
 proc set_parasitics {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
@@ -77,5 +93,27 @@ proc read_constraints {sdc} {
   set warnings [regexp -all -inline -line {^.*(?:WARNING|Warning|ERROR|Error).*$} $messages]
   if {[llength $warnings]} {
     error "$sdc: [llength $warnings] warnings while reading"
+  }
+}
+
+# repair_design with the test nets free. The func SDC holds scan_en and test_mode by
+# case analysis, which hides their nets from repair_design; scan_en reaches every scan
+# flop and clock gate, so its tree is repaired with the case analysis lifted, and the
+# case analysis is set again after.
+proc repair_design_with_test_nets {args} {
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  repair_design {*}$args
+  set_case_analysis 0 $test_ports
+}
+
+# Reads a SPEF and stops on any warning, such as a node that names no pin: the
+# parasitics must fit the layout exactly.
+proc read_spef_checked {args} {
+  tee -variable messages -quiet [list read_spef {*}$args]
+  puts -nonewline $messages
+  set warnings [regexp -all -inline -line {^.*(?:WARNING|Warning|ERROR|Error).*$} $messages]
+  if {[llength $warnings]} {
+    error "read_spef $args: [llength $warnings] warnings, the first: [lindex $warnings 0]"
   }
 }

@@ -22,7 +22,8 @@ proc report_stage {label} {
 estimate_parasitics -placement
 report_stage "before repair"
 
-repair_design
+# The coarse gates' clones joined scan_en after placement, so its tree is repaired again.
+repair_design_with_test_nets
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -verbose
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS) -verbose
 

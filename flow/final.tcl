@@ -1,6 +1,6 @@
 # Fill, extraction and timing on the routed block, and its final views
 source flow/common.tcl
-read_stage_db $::env(DRT_DB)
+read_stage_db $::env(ECO_DB)
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_parasitics
@@ -17,7 +17,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(FINAL_SPEF)
 foreach corner {ss ff} {
-  read_spef -corner $corner $::env(FINAL_SPEF)
+  read_spef_checked -corner $corner $::env(FINAL_SPEF)
 }
 
 foreach corner {ss ff} {

@@ -1,6 +1,8 @@
-# Global route on the repaired tree, with its congestion map and timing at both corners
+# Global route on the repaired tree, then repair on the global routes' parasitics: slew
+# and capacitance, setup at the slow corner and hold at both, each followed by
+# legalization and an incremental route of the changed nets
 source flow/common.tcl
-read_stage_db $::env(CTS_DB)
+read_stage_db $::env(SHIFT_DB)
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_parasitics
@@ -13,21 +15,51 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+proc report_stage {label} {
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      puts [format "GRT %s %s %s WNS %.1f ps TNS %.1f ps" $label $corner $check \
+        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+    }
+  }
+}
+
+# The new and resized cells are legalized, and the nets that they or the moved cells
+# touch are routed again.
+proc legalize_and_reroute {report} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report -allow_congestion
+}
+
 pin_access
 global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
   -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
-write_guides $report_dir/route.guide
 
 estimate_parasitics -global_routing
-foreach corner {ss ff} {
-  set scene [sta::find_scene $corner]
-  foreach {check side} {setup max hold min} {
-    puts [format "GRT %s %s WNS %.1f ps TNS %.1f ps" $corner $check \
-      [expr {[sta::worst_slack_scene $scene $side] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
-  }
-}
+report_stage "routed"
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance input_pin fanout} -digits 1 > $report_dir/setup_paths_before.rpt
+
+# Slew, capacitance and fanout on the routes' parasitics. Wires into the macros' left-edge
+# pins and the late scan_en branches are longer than placement estimated.
+repair_design_with_test_nets
+legalize_and_reroute $report_dir/congestion_design.rpt
+estimate_parasitics -global_routing
+report_stage "after repair_design"
+
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -verbose
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -verbose
+legalize_and_reroute $report_dir/congestion_timing.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage "repaired"
+write_guides $report_dir/route.guide
+
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance input_pin fanout} -digits 1 > $report_dir/setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+report_design_area
 
 # No antenna repair: ASAP7's technology LEF has no antenna rules, and check_antennas
 # ran for over six minutes here before it was stopped.

@@ -17,13 +17,12 @@ proc report_stage {label} {
 estimate_parasitics -placement
 report_stage "before repair"
 
-# Port buffers and the test nets. scan_en reaches every scan flop and clock gate, but the
-# func SDC holds it and test_mode by case analysis, which hides them from buffer_ports and
-# repair_design, so we lift it for the repair and set it again after.
+# Port buffers and the test nets. The func SDC's case analysis on scan_en and test_mode
+# would hide them from buffer_ports too, so it is lifted for both steps.
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
-repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_design_with_test_nets
 estimate_parasitics -placement
 report_stage "after repair_design"
 

@@ -69,17 +69,20 @@ CTS_MACRO_TOLERANCE_PS = 8
 CTS_SETUP_MARGIN_PS = 0
 CTS_HOLD_MARGIN_PS = 10
 
-# global route
+# scan shift hold repair
+SHIFT_HOLD_MARGIN_PS = 15
+
+# global route and its repair
+GRT_SETUP_MARGIN_PS = 5
+GRT_HOLD_MARGIN_PS = 10
 GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 GRT_CONGESTION_ITERATIONS = 50
 
 # detailed route
 DRT_END_ITERATION = 64
 
-# timing ECO after routing
-ECO_SETUP_MARGIN_PS = 0
-ECO_HOLD_MARGIN_PS = 5
-ECO_DRT_END_ITERATION = 64
+# timing ECO after routing: threshold swaps only
+ECO_SETUP_MARGIN_PS = 5
 
 # fill and final views
 # Each Vt's rows of implant take fill of their own Vt.

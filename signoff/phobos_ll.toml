@@ -2,10 +2,14 @@ include = "signoff/phobos_ll.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's build folder; make signoff passes its own (-D flow=...)
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/phobos_ll.v"
-odb = "build/flow/final/phobos_ll.odb"
-gds = "build/flow/final/phobos_ll.gds"
+synth = "$flow/synth/phobos_ll.v"
+odb = "$flow/final/phobos_ll.odb"
+gds = "$flow/final/phobos_ll.gds"
 
 [[mode]]
 name = "func"

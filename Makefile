@@ -326,8 +326,9 @@ $(DRT_DB): $(DRT_DIR)/stamp
 # timing ECO on the routed block
 ECO_DIR := $(FLOW_DIR)/eco
 ECO_DB := $(ECO_DIR)/$(TOP).odb
-export ECO_DIR ECO_DB ECO_SETUP_MARGIN_PS
-ECO_INPUTS := $(DRT_DB) $(OPENROAD_COMMON) flow/eco.tcl $(SDC_FUNC)
+ECO_SWAPS := $(ECO_DIR)/swaps.txt
+export ECO_DIR ECO_DB ECO_SWAPS ECO_SETUP_MARGIN_PS
+ECO_INPUTS := $(DRT_DB) $(OPENROAD_COMMON) flow/eco.tcl flow/eco_apply.tcl $(SDC_FUNC)
 ECO_SETTINGS := ECO_SETUP_MARGIN_PS NUM_THREADS
 
 .PHONY: eco
@@ -336,8 +337,10 @@ eco: $(ECO_DB)
 $(ECO_DIR)/stamp: $(DRT_DB) FORCE
 	$(call stamp,$(ECO_INPUTS),$(ECO_SETTINGS))
 
+# the swaps are chosen in one session and made in another, which keeps every wire
 $(ECO_DB): $(ECO_DIR)/stamp
 	$(call run,$(ECO_DIR)/eco.log,$(OPENROAD_RUN) flow/eco.tcl)
+	$(call run,$(ECO_DIR)/eco_apply.log,$(OPENROAD_RUN) flow/eco_apply.tcl)
 
 # fill, extraction, final views and GDS
 FINAL_DIR := $(FLOW_DIR)/final

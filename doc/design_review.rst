@@ -51,12 +51,12 @@ test or run that covers it. Bench runs are named by their plusargs
      - high
      - The 80 ps skew rule allows port registers 50 ps from the mean arrival, but sign-off holds them to 44 ps. An input reaching a macro pin unregistered makes an early-clocked macro a port register.
      - Port registers stay within 35 ps of the mean arrival at every corner, and every input is registered before a macro pin or a gate enable.
-     - scripts/check_clocks.py after CTS and on the routed design, and sign-off's clocks check. Open: the first tree put a port register 49 ps from the mean at SS.
+     - scripts/check_clocks.py after CTS and on the routed design, and sign-off's clocks check. The first tree put a port register 49 ps from the mean at SS; the rebuilt tree of the second route held them to 23.0 ps (SS) and 13.5 ps (FF) routed, and the clocks check passed on the third route.
    * - R8
      - medium
      - An RVT tree through the mux and two gate levels reaches a flop at 376 ps at SS against 350 ps.
      - The link_clk tree is LVT with a stage budget of about 330 ps.
-     - scripts/check_clocks.py after CTS and on the routed design. Open: the first tree reached 450 ps at SS.
+     - scripts/check_clocks.py after CTS and on the routed design. The first tree reached 450 ps at SS; the rebuilt LVT tree of the second route reached 338.5 ps routed.
    * - R9
      - low
      - The pins of fakeregfile_64x64 are all on one edge, so only two of four input-buffer columns can face any one channel.
@@ -127,3 +127,18 @@ test or run that covers it. Bench runs are named by their plusargs
      - The link clears with a packet open at tl_tx. The block sent the rest of the packet with no header and replayed the fragment forever. Found by the testbench.
      - The rest of a packet open at a clear is taken and dropped up to the next start mark.
      - Bench run test=overflow.
+   * - P1
+     - high
+     - Scan shift: test_mode sends scan_clk into the hclk and link_clk trees through their own muxes, so the hclk side of each crossing is clocked about 70 ps before the link side. A value from cfg_ack_q, cfg_shadow_q or an ahb_hrdata register races through to the link-domain register in the same shift edge (-67.6 ps on the second route). Found by the first full sign-off run.
+     - A hold repair with the shift SDC alone after the tree (flow/shift_hold.tcl).
+     - Sign-off's slack check in mode shift. Open: on the third route it still misses by 47.4 ps at FF on cfg_shadow_q to cfg_retry_timeout, against +15 ps that the repair's placement estimate and +2.2 ps that a global-route estimate gave.
+   * - P2
+     - high
+     - A register that drives an output port carried the port bit's own name, so the extracted parasitics' nodes of the port net read as pins of the register: 1,063 nets lost their parasitics and power and IR could not run. Found by the first full sign-off run.
+     - Synthesis names such registers <port bit>_reg; the flow stops on any warning while it reads a SPEF.
+     - Sign-off's parasitics check, and read_spef_checked in flow/final.tcl and the hand-off views, seen to stop on the second route's SPEF.
+   * - P3
+     - medium
+     - The retry macros' clock is scheduled 80 ps early, so their write data has 80 ps less; a single OAI21x1 drove the wire to a macro pin with a 408 ps slew and missed setup at SS by 57.2 ps, with no repair after the tree. Found by the second route.
+     - Repair on the global routes' parasitics, and a threshold-swap ECO on the routed database.
+     - Sign-off's slack and electrical checks; setup at SS +1.0 ps on the third route after the ECO.

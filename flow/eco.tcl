@@ -10,6 +10,7 @@
 # opened, rerouted every net and stopped with hundreds of thousands of markers
 # (runs/eco_second_try.rst).
 source flow/common.tcl
+source flow/extraction.tcl
 read_stage_db $::env(DRT_DB)
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
@@ -39,9 +40,7 @@ proc footprint {master_name} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $report_dir/routed.spef
+extract_block $report_dir/routed.spef
 foreach corner {ss ff} {
   read_spef_checked -corner $corner $report_dir/routed.spef
 }

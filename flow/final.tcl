@@ -1,5 +1,6 @@
 # Fill, extraction and timing on the routed block, and its final views
 source flow/common.tcl
+source flow/extraction.tcl
 read_stage_db $::env(ECO_DB)
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
@@ -13,9 +14,7 @@ global_connect
 check_placement -verbose
 
 # extraction, one rule set for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FINAL_SPEF)
+extract_block $::env(FINAL_SPEF)
 foreach corner {ss ff} {
   read_spef_checked -corner $corner $::env(FINAL_SPEF)
 }

@@ -70,3 +70,32 @@ SRAM views is an estimate.
      - about 5,700 checker markers; 21,235 deck markers
      - 63,172
      - 9,273 of standard cells
+   * - `second ECO tries <eco_second_try.rst>`_
+     - 728288f (on the second route)
+     - repair on extraction, reroute (stopped), threshold swaps
+     - +5.1 after 562 swaps
+     - 0
+     - +1.6
+     - 0
+     - not rerouted
+     - unchanged
+     - unchanged
+   * - `third route and first full sign-off run <third_route.rst>`_
+     - 8b77c31 to route, c9168ad from the ECO, pending at bb08044
+     - make signoff from a clean clone, routed, ECO, GDS, hand-off views, whole sign-off run
+     - -4.5 (sign-off; the flow's own extraction +3.0)
+     - -8.1 over 2 endpoints (sign-off)
+     - -3.4 (func), -47.4 (shift)
+     - 0
+     - 0 router markers; checker and deck markers open
+     - 64,819
+     - 9,400 of standard cells
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d5f3ea3, the last that changed rtl/. The first
+full pass (third route) called for no RTL change: its misses are in timing
+closure, the layout and the decks, and the mutant bar. From here an RTL
+change needs a reason from a report, a review finding or a failing test,
+written in its commit.

@@ -100,7 +100,13 @@ The run's own summary line, from make signoff::
     slack, record; open: mutants, routing, ir, drc, lvs, electrical; not applicable:
     frozen, antenna, rebuilt, levels, faults
 
-power, parasitics and slack failed only on rows of the old pending list that
+The repeat with the renewed pending list and ``--record`` ended::
+
+    SIGNOFF OPEN phobos_ll (not signed off): 21 passed; open: mutants, routing, ir,
+    drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+
+In the first, power, parasitics and slack failed only on rows of the old pending list that
 no longer had anything under them, and record on the missing
 runs/signoff.csv; the pending list was then renewed and the run repeated
 with ``--record``. Passed: lock, placement, size, structure, grid, design,

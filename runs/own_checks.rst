@@ -43,3 +43,18 @@ as below. The inputs were made in build folders and are not kept.
    * - model/Makefile
      - retry_pipeline with the latency limit set to 10; link_messages without the INIT cancel
      - "No error found" missing, exit 2; a packet from another session delivered
+   * - read_spef_checked (flow/common.tcl), in flow/final.tcl and the hand-off views
+     - the second route's SPEF, whose nodes phy_tx_data[412]:8 read as pins of a register of that name
+     - "read_spef ...: 1001 warnings", exit 1 (hand-off view at FF)
+   * - flow/eco.tcl: every change a swap within one footprint
+     - the swap move's own choice of BUFx12f_ASAP7_75t_L for BUFx10_ASAP7_75t_SL on the second route
+     - "ECO resized place9359 ... which changes its pins", before the script reverted such cells
+   * - flow/eco.tcl (then): every routed net keeps its wires
+     - swaps made with the incremental global route started, on the third route
+     - "ECO left 53 nets without wires"; the same check now stands in flow/eco_apply.tcl, whose own copy has not yet been seen to fail
+   * - flow/eco_apply.tcl: a swap must fit the cell's footprint
+     - a swap list naming INVx2_ASAP7_75t_SL for an INVx1_ASAP7_75t_R
+     - "... _76303_ is INVx1_ASAP7_75t_R, which INVx2_ASAP7_75t_SL does not fit"
+   * - flow/eco.tcl and flow/eco_apply.tcl: every pin keeps its net
+     - not yet seen to fail: the pin swap that moved a net on the third route came before this check existed
+     - open

@@ -88,3 +88,8 @@ max = 10
 [[goal]]
 figure = "bench_replay_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: 54% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 30140

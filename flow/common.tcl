@@ -117,3 +117,78 @@ proc read_spef_checked {args} {
     error "read_spef $args: [llength $warnings] warnings, the first: [lindex $warnings 0]"
   }
 }
+
+# Worst and total slack at both corners, one line each, tagged for the stage's log
+proc report_stage {stage label} {
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      puts [format "%s %s %s %s WNS %.1f ps TNS %.1f ps" $stage $label $corner $check \
+        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+    }
+  }
+}
+
+# The SDC on a routed block, after its extraction. Its port budgets count from the
+# register nearest the mean clock arrival, which is chosen while the SDC is read, so
+# the parasitics must be there first; the SDC's loads then count only once the
+# parasitics are read again.
+proc read_constraints_on_spef {sdc spef {corners {ss ff}}} {
+  foreach corner $corners {
+    read_spef_checked -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  foreach corner $corners {
+    read_spef_checked -corner $corner $spef
+  }
+}
+
+# Cell name without its threshold flavour: the three flavours share pins and outline
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master_name {} base
+  return $base
+}
+
+# instance/pin -> net, for every connected pin
+proc pin_nets {block} {
+  set connections [dict create]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set connections [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+  }
+  return $connections
+}
+
+proc routed_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Hold buffers (named hold* by the resizer) and their share of the cell area
+proc report_hold_buffers {stage} {
+  set hold_count 0
+  set hold_area 0.0
+  set cell_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+      incr hold_count
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  puts [format "%s hold buffers %d, %.1f um2, %.2f%% of %.1f um2 of cells" $stage $hold_count $hold_area \
+    [expr {100 * $hold_area / $cell_area}] $cell_area]
+}

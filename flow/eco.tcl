@@ -12,27 +12,10 @@
 source flow/common.tcl
 source flow/extraction.tcl
 read_stage_db $::env(DRT_DB)
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
 set_parasitics
 set_flow_dont_use
 set block [ord::get_db_block]
 set report_dir $::env(ECO_DIR)
-
-proc report_stage {label} {
-  foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
-    foreach {check side} {setup max hold min} {
-      puts [format "ECO %s %s %s WNS %.1f ps TNS %.1f ps" $label $corner $check \
-        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
-    }
-  }
-}
-
-proc footprint {master_name} {
-  regsub {_ASAP7_75t_(SL|L|R)$} $master_name {} base
-  return $base
-}
 
 # Parasitics of the routed block, over the placement estimates. The incremental global
 # route is started first: without it the router's callback crashed on the first swap
@@ -41,25 +24,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 global_route -start_incremental
 estimate_parasitics -placement
 extract_block $report_dir/routed.spef
-foreach corner {ss ff} {
-  read_spef_checked -corner $corner $report_dir/routed.spef
-}
-report_stage "before"
+read_constraints_on_spef $::env(SDC_FUNC) $report_dir/routed.spef
+report_stage ECO "before"
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance input_pin fanout} -digits 1 > $report_dir/setup_paths_before.rpt
 
 # cells and the net on every pin, before the repair
-proc pin_nets {block} {
-  set connections [dict create]
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        dict set connections [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
-      }
-    }
-  }
-  return $connections
-}
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -106,7 +75,7 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "ECO round $round: swaps undone for hold at FF: $undone"
   if {!$undone} break
 }
-report_stage "after"
+report_stage ECO "after"
 
 # Every change must be a threshold swap of an existing cell.
 set swaps 0

@@ -1,35 +1,10 @@
 # Makes the ECO's threshold swaps (ECO_SWAPS, from flow/eco.tcl) on the routed database,
 # in a session with no router or timer, so that every wire stays. Stops if any net loses
 # its wires or any pin its net.
+source flow/common.tcl
 read_db $::env(DRT_DB)
 set db [ord::get_db]
 set block [ord::get_db_block]
-
-proc routed_nets {block} {
-  set count 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      incr count
-    }
-  }
-  return $count
-}
-proc pin_nets {block} {
-  set connections [dict create]
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        dict set connections [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
-      }
-    }
-  }
-  return $connections
-}
-proc footprint {master_name} {
-  regsub {_ASAP7_75t_(SL|L|R)$} $master_name {} base
-  return $base
-}
 
 set routed_before [routed_nets $block]
 set connections_before [pin_nets $block]

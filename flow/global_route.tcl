@@ -15,16 +15,6 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-proc report_stage {label} {
-  foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
-    foreach {check side} {setup max hold min} {
-      puts [format "GRT %s %s %s WNS %.1f ps TNS %.1f ps" $label $corner $check \
-        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
-    }
-  }
-}
-
 # The new and resized cells are legalized, and the nets that they or the moved cells
 # touch are routed again.
 proc legalize_and_reroute {report} {
@@ -38,7 +28,7 @@ global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
   -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
 
 estimate_parasitics -global_routing
-report_stage "routed"
+report_stage GRT "routed"
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance input_pin fanout} -digits 1 > $report_dir/setup_paths_before.rpt
 
 # Slew, capacitance and fanout on the routes' parasitics. Wires into the macros' left-edge
@@ -46,14 +36,14 @@ report_checks -path_delay max -group_path_count 5 -fields {slew capacitance inpu
 repair_design_with_test_nets
 legalize_and_reroute $report_dir/congestion_design.rpt
 estimate_parasitics -global_routing
-report_stage "after repair_design"
+report_stage GRT "after repair_design"
 
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -verbose
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -verbose
 legalize_and_reroute $report_dir/congestion_timing.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
-report_stage "repaired"
+report_stage GRT "repaired"
 write_guides $report_dir/route.guide
 
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance input_pin fanout} -digits 1 > $report_dir/setup_paths.rpt

@@ -27,8 +27,17 @@ add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro supply pins are M4 stripes under the core's M5 straps.
 set halo $::env(MACRO_HALO_UM)
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(MACROS) \
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeram_256x128 \
   -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# The register files draw their current through few core straps, since each is only
+# 8.4 um wide: they get M5 straps of their own at a fifth of the core pitch, joined to
+# the core's M6.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
 
 pdngen

@@ -8,14 +8,8 @@ set_flow_dont_use
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
-proc report_stage {label} {
-  puts "PLACE $label"
-  report_worst_slack -max -digits 1
-  report_tns -max -digits 1
-}
-
 estimate_parasitics -placement
-report_stage "before repair"
+report_stage PLACE "before repair"
 
 # Port buffers and the test nets. The func SDC's case analysis on scan_en and test_mode
 # would hide them from buffer_ports too, so it is lifted for both steps.
@@ -24,7 +18,7 @@ buffer_ports -inputs -outputs
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_design_with_test_nets
 estimate_parasitics -placement
-report_stage "after repair_design"
+report_stage PLACE "after repair_design"
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -verbose
 if {$::env(REPAIR_HOLD)} {
@@ -36,7 +30,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
-report_stage "placed"
+report_stage PLACE "placed"
 
 # reports
 set report_dir $::env(PLACE_DIR)

@@ -69,7 +69,9 @@ CTS_MACRO_TOLERANCE_PS = 8
 CTS_SETUP_MARGIN_PS = 0
 CTS_HOLD_MARGIN_PS = 10
 
-# scan shift hold repair
+# scan clock balance and shift hold repair
+SHIFT_BALANCE_CELL = BUFx2_ASAP7_75t_R
+SHIFT_BALANCE_MAX_CELLS = 12
 SHIFT_HOLD_MARGIN_PS = 15
 
 # global route and its repair
@@ -81,8 +83,12 @@ GRT_CONGESTION_ITERATIONS = 50
 # detailed route
 DRT_END_ITERATION = 64
 
-# timing ECO after routing: threshold swaps only
+# timing ECO after routing: threshold swaps, then a repair that adds and resizes cells
 ECO_SETUP_MARGIN_PS = 5
+ECO_REPAIR_SLEW_MARGIN_PCT = 10
+ECO_REPAIR_SETUP_MARGIN_PS = 3
+ECO_REPAIR_HOLD_MARGIN_PS = 8
+ECO_REPAIR_REROUTE = changed
 
 # fill and final views
 # Each Vt's rows of implant take fill of their own Vt.

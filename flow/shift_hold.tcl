@@ -1,8 +1,8 @@
-# Hold repair in scan shift. In shift mode scan_clk reaches the hclk and link_clk trees
-# through different branches, so paths between the two domains and the ports timed
-# against the mean arrival need hold that the func SDC does not ask for. This session
-# reads the shift SDC alone and repairs hold at both corners; the func repair at global
-# route follows and sees the buffers.
+# Scan clock balance and hold repair in scan shift, with the shift SDC alone. In test
+# mode scan_clk reaches the hclk and link_clk trees through their clock muxes, and the
+# hclk tree is the shorter, so its registers launch early into the link domain. A delay
+# on the hclk mux's test input takes up the difference of the two trees' insertion;
+# the hold repair mends what remains, and the func repair at global route follows.
 source flow/common.tcl
 read_stage_db $::env(CTS_DB)
 set ::clock_tree_built 1
@@ -10,27 +10,116 @@ read_constraints $::env(SDC_SHIFT)
 set_parasitics
 set_flow_dont_use
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+estimate_parasitics -placement
+report_stage SHIFT "before balance"
 
-proc report_stage {label} {
-  foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
-    foreach {check side} {setup max hold min} {
-      puts [format "SHIFT %s %s %s WNS %.1f ps TNS %.1f ps" $label $corner $check \
-        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+# clock pins below a mux, through buffers, inverters and clock gates
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[tree_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
+  return $sinks
 }
 
-estimate_parasitics -placement
-report_stage "before repair"
+# mean of the early and late arrival of scan_clk's rising edge over the pins, in ps
+proc mean_arrival {pins corner} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set times {}
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp "^\\S+ $corner \\S+ scan_clk \\^ \\(clock prop\\)" [$path tag]]} {
+          lappend times [expr {[$path arrival] * 1e12}]
+        }
+      }
+      $paths finish
+    }
+    if {[llength $times]} {
+      set sum [expr {$sum + ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no scan_clk arrival at any of [llength $pins] clock pins"
+  }
+  return [expr {$sum / $count}]
+}
+
+set hclk_mux [$block findInst u_hclk_mux.u_mux]
+set link_mux [$block findInst u_link_clk_mux.u_mux]
+set hclk_sinks [tree_sinks [[$hclk_mux findITerm Y] getNet]]
+set link_sinks [tree_sinks [[$link_mux findITerm Y] getNet]]
+puts "SHIFT clock pins: [llength $hclk_sinks] below the hclk mux, [llength $link_sinks] below the link_clk mux"
+
+# link_clk tree minus hclk tree at each corner, in ps
+proc tree_difference {} {
+  global hclk_sinks link_sinks
+  set difference {}
+  foreach corner {ss ff} {
+    set hclk [mean_arrival $hclk_sinks $corner]
+    set link [mean_arrival $link_sinks $corner]
+    puts [format "SHIFT insertion %s: hclk tree %.1f ps, link_clk tree %.1f ps, difference %.1f ps" $corner $hclk $link [expr {$link - $hclk}]]
+    dict set difference $corner [expr {$link - $hclk}]
+  }
+  return $difference
+}
+
+proc worst_difference {difference} {
+  return [tcl::mathfunc::max [expr {abs([dict get $difference ss])}] [expr {abs([dict get $difference ff])}]]
+}
+
+# Delay cells go one at a time onto the mux's test input, each beside the mux, for as
+# long as the worse corner's difference shrinks.
+set difference [tree_difference]
+lassign [$hclk_mux getLocation] mux_x mux_y
+set balance_cells {}
+for {set index 0} {$index < $::env(SHIFT_BALANCE_MAX_CELLS)} {incr index} {
+  insert_buffer -buffer_cell $::env(SHIFT_BALANCE_CELL) -load_pins [get_pins u_hclk_mux.u_mux/B1] \
+    -location [list [to_um $mux_x] [to_um $mux_y]] -buffer_name scan_balance_$index -net_name scan_balance_net_$index
+  set cell [[[[$hclk_mux findITerm B1] getNet] getFirstOutput] getInst]
+  if {[[$cell getMaster] getName] ne $::env(SHIFT_BALANCE_CELL)} {
+    error "no delay cell drives u_hclk_mux.u_mux/B1"
+  }
+  estimate_parasitics -placement
+  set trial [tree_difference]
+  if {[worst_difference $trial] >= [worst_difference $difference]} {
+    remove_buffers [get_cells [$cell getName]]
+    estimate_parasitics -placement
+    break
+  }
+  lappend balance_cells [$cell getName]
+  set difference $trial
+}
+puts "SHIFT balance cells: [llength $balance_cells] of $::env(SHIFT_BALANCE_CELL)"
+set difference [tree_difference]
+report_stage SHIFT "before repair"
 report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(SHIFT_DIR)/hold_before.rpt
 
+set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN_PS) -verbose
+puts "SHIFT hold buffers added: [expr {[llength [$block getInsts]] - $cells_before}]"
 
 global_connect
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_stage "repaired"
+report_stage SHIFT "repaired"
 report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(SHIFT_DIR)/hold_paths.rpt
 write_db $::env(SHIFT_DB)

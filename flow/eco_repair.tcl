@@ -1,0 +1,147 @@
+# Post-route repair that adds and resizes cells, on the routed block after the threshold
+# swaps: slew and capacitance, setup at the slow corner and hold at both, on the routed
+# block's extraction. Only new and resized cells are legalized, the nets whose pins
+# changed or moved lose their wires, and the router routes them again.
+source flow/common.tcl
+source flow/extraction.tcl
+read_stage_db $::env(ECO_DB)
+set_parasitics
+set_flow_dont_use
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+set report_dir $::env(ECO_REPAIR_DIR)
+
+# The incremental global route must be running before any edit, or the router's
+# callbacks fail on the first new cell.
+global_route -start_incremental
+estimate_parasitics -placement
+extract_block $report_dir/routed.spef
+read_constraints_on_spef $::env(SDC_FUNC) $report_dir/routed.spef
+report_stage ECO_REPAIR "before"
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance input_pin fanout} -digits 1 > $report_dir/setup_paths_before.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold_paths_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical_before.rpt
+
+# cells, places and pins before the repair
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set connections_before [pin_nets $block]
+
+# repair
+repair_design_with_test_nets -slew_margin $::env(ECO_REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_REPAIR_SLEW_MARGIN_PCT)
+repair_timing -setup -setup_margin $::env(ECO_REPAIR_SETUP_MARGIN_PS) -skip_pin_swap -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(ECO_REPAIR_HOLD_MARGIN_PS) -verbose
+report_stage ECO_REPAIR "repaired, unrouted"
+
+# new and resized cells
+set edited {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend edited $name
+  }
+}
+set removed 0
+dict for {name cell} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "ECO_REPAIR new or resized cells: [llength $edited], removed cells: $removed"
+
+# Every other cell is locked while the edited ones are legalized, so that only they move.
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $edited [$inst getName]] < 0 && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name cell} $cells_before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus [lindex $cell 2]
+  }
+}
+check_placement -verbose
+global_connect
+
+# Nets to route again: those on a pin that changed its net, and those on an edited or
+# moved cell.
+set connections_after [pin_nets $block]
+set reroute [dict create]
+dict for {pin net} $connections_before {
+  if {![dict exists $connections_after $pin] || [dict get $connections_after $pin] ne $net} {
+    dict set reroute $net 1
+    if {[dict exists $connections_after $pin]} {
+      dict set reroute [dict get $connections_after $pin] 1
+    }
+  }
+}
+dict for {pin net} $connections_after {
+  if {![dict exists $connections_before $pin]} {
+    dict set reroute $net 1
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set touched [expr {[lsearch -exact $edited $name] >= 0}]
+  if {!$touched && [lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} {
+    set touched 1
+    incr moved
+  }
+  if {$touched} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set reroute [$net getName] 1
+      }
+    }
+  }
+}
+if {$moved} {
+  error "ECO_REPAIR: $moved locked cells moved"
+}
+set opened 0
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr opened
+  }
+}
+puts "ECO_REPAIR nets to route again: [dict size $reroute], wires taken off: $opened"
+
+# In mode all, every signal wire goes and the router routes the block again from the
+# guides.
+if {$::env(ECO_REPAIR_REROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+
+detailed_route \
+  -output_drc $report_dir/route_drc.rpt \
+  -droute_end_iter $::env(DRT_END_ITERATION) \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+set markers 0
+if {[file exists $report_dir/route_drc.rpt]} {
+  set report [open $report_dir/route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+}
+puts "ECO_REPAIR DRT violations: $markers"
+if {![design_is_routed]} {
+  error "design has unrouted nets"
+}
+report_hold_buffers ECO_REPAIR
+write_db $::env(ECO_REPAIR_DB)

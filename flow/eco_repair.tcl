@@ -29,6 +29,101 @@ foreach inst [$block getInsts] {
 }
 set connections_before [pin_nets $block]
 
+# Mid-point of the early and late arrival of link_clk's rising edge at a pin, in ps
+proc arrival {pin corner} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ $corner \\S+ link_clk \\^ \\(clock prop\\)" [$path tag]]} {
+        lappend times [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    error "no link_clk arrival at $pin"
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+# offset groups from the table: name, macro clock pins, offsets at SS and FF
+set offset_groups {}
+set table [open $::env(CLOCK_OFFSETS)]
+gets $table header
+while {[gets $table line] >= 0} {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign [split $line ,] name pattern offset_ss offset_ff
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set pin "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+      if {[string match [string map {[ \\[ ] \\]} $pattern] $pin] && [$iterm getNet] ne "NULL"} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {![llength $pins]} {
+    error "offset group $name matches no macro clock pin"
+  }
+  lappend offset_groups [list $name $pins $offset_ss $offset_ff]
+}
+close $table
+
+# worst error of a group's pins against the table at both corners, in ps
+proc offset_error {pins offset_ss offset_ff} {
+  sta::worst_slack_cmd max
+  set worst 0.0
+  foreach corner {ss ff} {
+    set sum 0.0
+    set count 0
+    foreach pin [sta::all_registers -clock_pins] {
+      if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+      if {[catch {arrival [get_full_name $pin] $corner} time]} continue
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+    set mean [expr {$sum / $count}]
+    set offset [expr {$corner eq "ss" ? $offset_ss : $offset_ff}]
+    foreach pin $pins {
+      set error [expr {[arrival $pin $corner] - $mean - $offset}]
+      if {abs($error) > abs($worst)} {
+        set worst $error
+      }
+    }
+  }
+  return $worst
+}
+
+# Each group's feed takes the size that brings its pins nearest the table at both
+# corners, on the routed extraction.
+foreach group $offset_groups {
+  lassign $group name pins offset_ss offset_ff
+  set feed [get_cells clkbuf_feed_$name]
+  set original [[[$block findInst clkbuf_feed_$name] getMaster] getName]
+  set best [list $original [offset_error $pins $offset_ss $offset_ff]]
+  foreach size $::env(CTS_MACRO_FEEDS) {
+    replace_cell $feed $size
+    set error [offset_error $pins $offset_ss $offset_ff]
+    puts [format "ECO_REPAIR offset %s: feed %s, worst error %+.1f ps" $name $size $error]
+    if {abs($error) < abs([lindex $best 1])} {
+      set best [list $size $error]
+    }
+  }
+  replace_cell $feed [lindex $best 0]
+  puts [format "ECO_REPAIR offset %s: feed %s (was %s), worst error %+.1f ps" $name [lindex $best 0] $original [lindex $best 1]]
+}
+
+# The resizer's parasitics are made whole again after the feed trials.
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef_checked -corner $corner $report_dir/routed.spef
+}
+report_stage ECO_REPAIR "offsets"
+
 # repair
 repair_design_with_test_nets -slew_margin $::env(ECO_REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_REPAIR_SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(ECO_REPAIR_SETUP_MARGIN_PS) -skip_pin_swap -skip_buffer_removal -verbose
@@ -126,6 +221,19 @@ if {$::env(ECO_REPAIR_REROUTE) eq "all"} {
   }
 }
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+
+# The detailed router routes every net that has guides, over any wires it has, so the
+# nets that keep their wires give up their guides.
+if {$::env(ECO_REPAIR_REROUTE) eq "changed"} {
+  set kept 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      $net clearGuides
+      incr kept
+    }
+  }
+  puts "ECO_REPAIR nets kept as routed: $kept"
+}
 
 detailed_route \
   -output_drc $report_dir/route_drc.rpt \

@@ -142,3 +142,13 @@ test or run that covers it. Bench runs are named by their plusargs
      - The retry macros' clock is scheduled 80 ps early, so their write data has 80 ps less; a single OAI21x1 drove the wire to a macro pin with a 408 ps slew and missed setup at SS by 57.2 ps, with no repair after the tree. Found by the second route.
      - Repair on the global routes' parasitics, and a threshold-swap ECO on the routed database.
      - Sign-off's slack and electrical checks; setup at SS +1.0 ps on the third route after the ECO.
+   * - P4
+     - high
+     - In scan shift, scan_clk reaches the hclk tree through its clock mux about 50 to 70 ps before the link_clk tree, so the CTRL shadow (u_ahb_regs.cfg_shadow_q) launches early into cfg_retry_timeout in a capture cycle. These are live D-pin paths and take no exception. Sign-off found -47.4 ps of shift-mode hold at FF on the third route.
+     - Delay cells on the hclk mux's test input (flow/shift_hold.tcl), as many as bring the two trees' insertion closest at SS and FF, ahead of the shift-mode hold repair.
+     - Sign-off's slack check in shift mode at SS, TT and FF on the final database; the stage log gives the two trees' insertion before and after.
+   * - P5
+     - high
+     - The flow's post-route timing read the SDC before the extraction, so ``at_mean_arrival`` chose its reference register on a tree without wire load. Setup on input-port paths read +3.0 ps in the flow and -4.5 ps at sign-off.
+     - Every post-route session reads the SPEF before the SDC and again after it.
+     - flow/correlate.tcl against sign-off's slack check: both -4.4 ps and -4.5 ps on the same database and paths (runs/correlation.rst).

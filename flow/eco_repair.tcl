@@ -73,23 +73,32 @@ while {[gets $table line] >= 0} {
 }
 close $table
 
+# Mean arrival over the registers at each corner. The macro branches leave the
+# register tree at its root, so their trials do not move it.
+sta::worst_slack_cmd max
+set register_mean [dict create]
+foreach corner {ss ff} {
+  set sum 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    if {[catch {arrival [get_full_name $pin] $corner} time]} continue
+    set sum [expr {$sum + $time}]
+    incr count
+  }
+  dict set register_mean $corner [expr {$sum / $count}]
+  puts [format "ECO_REPAIR register mean arrival %s: %.1f ps over %d clock pins" $corner [dict get $register_mean $corner] $count]
+}
+
 # worst error of a group's pins against the table at both corners, in ps
 proc offset_error {pins offset_ss offset_ff} {
+  global register_mean
   sta::worst_slack_cmd max
   set worst 0.0
   foreach corner {ss ff} {
-    set sum 0.0
-    set count 0
-    foreach pin [sta::all_registers -clock_pins] {
-      if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-      if {[catch {arrival [get_full_name $pin] $corner} time]} continue
-      set sum [expr {$sum + $time}]
-      incr count
-    }
-    set mean [expr {$sum / $count}]
     set offset [expr {$corner eq "ss" ? $offset_ss : $offset_ff}]
     foreach pin $pins {
-      set error [expr {[arrival $pin $corner] - $mean - $offset}]
+      set error [expr {[arrival $pin $corner] - [dict get $register_mean $corner] - $offset}]
       if {abs($error) > abs($worst)} {
         set worst $error
       }
@@ -98,23 +107,32 @@ proc offset_error {pins offset_ss offset_ff} {
   return $worst
 }
 
-# Each group's feed takes the size that brings its pins nearest the table at both
-# corners, on the routed extraction.
+# Each group's feed and macro buffers take the sizes that bring its pins nearest the
+# table at both corners, on the routed extraction.
 foreach group $offset_groups {
   lassign $group name pins offset_ss offset_ff
   set feed [get_cells clkbuf_feed_$name]
-  set original [[[$block findInst clkbuf_feed_$name] getMaster] getName]
-  set best [list $original [offset_error $pins $offset_ss $offset_ff]]
-  foreach size $::env(CTS_MACRO_FEEDS) {
-    replace_cell $feed $size
-    set error [offset_error $pins $offset_ss $offset_ff]
-    puts [format "ECO_REPAIR offset %s: feed %s, worst error %+.1f ps" $name $size $error]
-    if {abs($error) < abs([lindex $best 1])} {
-      set best [list $size $error]
+  set branches [get_cells clkbuf_${name}_*]
+  set original [list [[[$block findInst clkbuf_feed_$name] getMaster] getName] [[[$block findInst clkbuf_${name}_0] getMaster] getName]]
+  set best [list {*}$original [offset_error $pins $offset_ss $offset_ff]]
+  foreach branch_size $::env(CTS_BUFFERS) {
+    foreach branch $branches {
+      replace_cell $branch $branch_size
+    }
+    foreach feed_size $::env(CTS_MACRO_FEEDS) {
+      replace_cell $feed $feed_size
+      set error [offset_error $pins $offset_ss $offset_ff]
+      if {abs($error) < abs([lindex $best 2])} {
+        set best [list $feed_size $branch_size $error]
+      }
     }
   }
   replace_cell $feed [lindex $best 0]
-  puts [format "ECO_REPAIR offset %s: feed %s (was %s), worst error %+.1f ps" $name [lindex $best 0] $original [lindex $best 1]]
+  foreach branch $branches {
+    replace_cell $branch [lindex $best 1]
+  }
+  puts [format "ECO_REPAIR offset %s: feed %s, macro buffers %s (were %s), worst error %+.1f ps" $name \
+    [lindex $best 0] [lindex $best 1] $original [lindex $best 2]]
 }
 
 # The resizer's parasitics are made whole again after the feed trials.

@@ -8,7 +8,7 @@ import sys
 INSERTION_MAX_PS = 350.0
 SKEW_MAX_PS = 80.0
 PORT_WINDOW_PS = 35.0
-OFFSET_TOLERANCE_PS = 15.0
+OFFSET_TOLERANCE_PS = 10.0
 OFFSET_MAX_PS = 120.0
 CHECKS = ("insertion", "skew", "ports", "offsets")
 ARRIVAL_COLUMNS = ["pin", "kind", "port", "early_ps", "late_ps"]

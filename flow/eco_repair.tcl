@@ -135,12 +135,27 @@ foreach group $offset_groups {
     [lindex $best 0] [lindex $best 1] $original [lindex $best 2]]
 }
 
-# The resizer's parasitics are made whole again after the feed trials.
+# Input buffers that drive four or more loads at the smallest size take BUFx4f. The
+# worst setup path of the third route started so, with a 112 ps edge out of a BUFx2
+# into five loads, which repair_timing left alone.
+set port_buffers 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match input* [$inst getName]] || ![regexp {^BUFx2_ASAP7_75t_(SL|L|R)$} $master -> flavour]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 4} {
+    replace_cell [get_cells [$inst getName]] BUFx4f_ASAP7_75t_$flavour
+    incr port_buffers
+  }
+}
+puts "ECO_REPAIR input buffers upsized: $port_buffers"
+
+# The resizer's parasitics are made whole again after the resizing above.
 estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef_checked -corner $corner $report_dir/routed.spef
 }
-report_stage ECO_REPAIR "offsets"
+report_stage ECO_REPAIR "resized"
 
 # repair
 repair_design_with_test_nets -slew_margin $::env(ECO_REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_REPAIR_SLEW_MARGIN_PCT)

@@ -345,10 +345,10 @@ $(ECO_DB): $(ECO_DIR)/stamp
 # repair that adds and resizes cells, with the changed nets routed again
 ECO_REPAIR_DIR := $(FLOW_DIR)/eco_repair
 ECO_REPAIR_DB := $(ECO_REPAIR_DIR)/$(TOP).odb
-export ECO_REPAIR_DIR ECO_REPAIR_DB ECO_REPAIR_SLEW_MARGIN_PCT ECO_REPAIR_SETUP_MARGIN_PS ECO_REPAIR_HOLD_MARGIN_PS ECO_REPAIR_REROUTE
+export ECO_REPAIR_DIR ECO_REPAIR_DB ECO_REPAIR_SKEW_CELL ECO_REPAIR_SKEW_SPARE_PS ECO_REPAIR_SLEW_MARGIN_PCT ECO_REPAIR_SETUP_MARGIN_PS ECO_REPAIR_HOLD_MARGIN_PS ECO_REPAIR_REROUTE
 ECO_REPAIR_INPUTS := $(ECO_DB) $(OPENROAD_COMMON) flow/extraction.tcl flow/eco_repair.tcl $(SDC_FUNC) $(CLOCK_OFFSETS)
 ECO_REPAIR_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER DRT_END_ITERATION CTS_MACRO_FEEDS CTS_BUFFERS ECO_REPAIR_SLEW_MARGIN_PCT ECO_REPAIR_SETUP_MARGIN_PS \
-  ECO_REPAIR_HOLD_MARGIN_PS ECO_REPAIR_REROUTE NUM_THREADS
+  ECO_REPAIR_HOLD_MARGIN_PS ECO_REPAIR_REROUTE ECO_REPAIR_SKEW_CELL ECO_REPAIR_SKEW_SPARE_PS NUM_THREADS
 
 .PHONY: eco_repair
 eco_repair: $(ECO_REPAIR_DB)
@@ -394,23 +394,69 @@ $(FINAL_GDS): $(FINAL_DEF)
 	  -r $(ORFS_UTIL)/def2stream.py)
 	@! grep -q '^\[ERROR\]' $(FINAL_DIR)/gds.log
 
-# Hand-off views for chip integration: GDS, LEF, a Liberty timing view for each corner
-# (one session a corner), the netlist, SPEF, both modes' SDC and the clock offset table
+# Hand-off views for chip integration: GDS, LEF, both modes' SDC as the routed block
+# resolves them, a Liberty timing view and its reference arrivals for each corner (one
+# session a corner, after the SDC), the netlist, SPEF and the clock offset table
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
 export HANDOFF_DIR FINAL_ODB
 
 .PHONY: handoff
 handoff: $(FINAL_GDS) $(FINAL_ODB)
 	@mkdir -p $(HANDOFF_DIR)
 	$(call run,$(HANDOFF_DIR)/abstract.log,$(OPENROAD_RUN) flow/handoff_abstract.tcl)
+	@for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_MODE=$$mode $(OPENROAD_RUN) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/sdc_$$mode.log; exit 1; }; \
+	  test -s $(HANDOFF_DIR)/$(TOP).$$mode.sdc; \
+	done
 	@for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_CORNER=$$corner $(OPENROAD_RUN) flow/handoff_view.tcl > $(HANDOFF_DIR)/view_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/view_$$corner.log; exit 1; }; \
-	  test -s $(HANDOFF_DIR)/$(TOP)_$$corner.lib; \
+	  test -s $(HANDOFF_DIR)/$(TOP)_$$corner.lib && test -s $(HANDOFF_DIR)/$(TOP)_$${corner}_clocks.csv; \
 	done
-	cp $(FINAL_GDS) $(FINAL_VERILOG) $(FINAL_SPEF) $(SDC_FUNC) $(SDC_SHIFT) $(CLOCK_OFFSETS) $(HANDOFF_DIR)/
+	cp $(FINAL_GDS) $(FINAL_VERILOG) $(FINAL_SPEF) $(CLOCK_OFFSETS) $(HANDOFF_DIR)/
 	@ls -l $(HANDOFF_DIR)
+
+# Checks on the hand-off set: the LEF against the GDS and the database, each SDC read
+# back in a plain OpenSTA session, and the views at SS and FF against the flat netlist.
+# Each runs even if an earlier one fails, and the target fails if any of them did.
+HANDOFF_CHECK_DIR := $(FLOW_DIR)/handoff_checks
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+.PHONY: check-handoff
+check-handoff:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@status=0; \
+	$(KLAYOUT_PYTHON) scripts/check_lef.py --lef $(HANDOFF_DIR)/$(TOP).lef --gds $(FINAL_GDS) --db $(FINAL_ODB) \
+	  --lyt $(FINAL_LYT) --self-test 2>&1 | tee $(HANDOFF_CHECK_DIR)/lef.log || status=1; \
+	for mode in $(HANDOFF_MODES); do \
+	  CHECK_SDC=$(HANDOFF_DIR)/$(TOP).$$mode.sdc CHECK_NETLIST=$(FINAL_VERILOG) CHECK_SPEF=$(FINAL_SPEF) \
+	    sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl > $(HANDOFF_CHECK_DIR)/sdc_$$mode.log 2>&1 \
+	    || { tail -5 $(HANDOFF_CHECK_DIR)/sdc_$$mode.log; status=1; }; \
+	  grep -h '^SDC READ BACK' $(HANDOFF_CHECK_DIR)/sdc_$$mode.log || true; \
+	done; \
+	$(PYTHON) scripts/check_views.py --limits signoff/phobos_ll.limits.toml --allow $(SIGNOFF_CONFIG) \
+	  --netlist $(FINAL_VERILOG) --spef $(FINAL_SPEF) --handoff $(HANDOFF_DIR) --out $(HANDOFF_CHECK_DIR)/views \
+	  2>&1 | tee $(HANDOFF_CHECK_DIR)/views.log || status=1; \
+	exit $$status
+
+# The offset table document from the routed arrivals of make check-clocks on the final
+# database: make offset-doc OFFSET_RUN="the fourth route at abc1234"
+OFFSET_DOC_DIR := $(FLOW_DIR)/offsets
+OFFSET_ARRIVALS := $(FLOW_DIR)/clocks/$(TOP)
+OFFSET_RUN ?=
+
+.PHONY: offset-doc
+offset-doc: $(FINAL_ODB)
+	@test -n "$(OFFSET_RUN)" || { echo "OFFSET_RUN must name the run, as the document will"; exit 1; }
+	@mkdir -p $(OFFSET_DOC_DIR)
+	$(call run,$(OFFSET_DOC_DIR)/paths.log,OFFSET_DB=$(FINAL_ODB) OFFSET_SPEF=$(FINAL_SPEF) \
+	  OFFSET_OUT=$(OFFSET_DOC_DIR)/paths_ss.csv $(OPENROAD_RUN) scripts/offset_paths.tcl)
+	$(PYTHON) scripts/offset_table.py --offsets $(CLOCK_OFFSETS) --ss $(OFFSET_ARRIVALS)/arrivals_ss.csv \
+	  --ff $(OFFSET_ARRIVALS)/arrivals_ff.csv --paths $(OFFSET_DOC_DIR)/paths_ss.csv --run "$(OFFSET_RUN)" \
+	  --out doc/clock_offsets.rst
 
 # Full build and sign-off: every result from a clean checkout to GDS, then the sign-off
 # command and the project's own checks. It takes over an hour and runs outside CI; each
@@ -419,6 +465,7 @@ handoff: $(FINAL_GDS) $(FINAL_ODB)
 signoff: final
 	@status=0; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) check-handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/full -j $(NUM_THREADS) || status=1; \
 	$(MAKE) check-clocks CLOCK_CHECK_DB=$(FINAL_ODB) CLOCK_CHECK_SPEF_ss=$(FINAL_SPEF) CLOCK_CHECK_SPEF_ff=$(FINAL_SPEF) || status=1; \
 	$(MAKE) check-cells CELLS_CHECK_DB=$(FINAL_ODB) || status=1; \

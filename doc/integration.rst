@@ -1,13 +1,24 @@
 Integration notes
 =================
 
-Phobos-LL is delivered as one flat hard macro. The base die places four
-copies, one per link, and a host controller places one per link. Both ends
-of a link must be Phobos-LL blocks built with the same TAIL_SLOTS, because
-the initial credits (256) and the tails per group are not exchanged.
+Phobos-LL is delivered as one flat hard macro of 205.2 by 146.88 um. The base
+die places four copies, one per link, and a host controller places one per
+link. This note gives what the top needs from the block: its pins, its clock
+and port timing, resets, the parameters that the two ends of a link must
+agree on, test, supplies and the hand-off files.
 
-Parameters
-----------
+Figures name the run that made them. The third route (runs/third_route.rst)
+is the latest recorded run. Figures that only the hand-off scripts give come
+from the build of the flow at a9c54c5 on 24 December, which is not yet
+recorded in runs/ and is not signed off (below, the a9c54c5 build). Both are
+to be replaced by the signed-off build's figures.
+
+Link parameters
+---------------
+
+Both ends of a link must be Phobos-LL blocks built with the same TAIL_SLOTS,
+because the initial credits and the tails per group are not exchanged at
+initialization.
 
 .. list-table::
    :header-rows: 1
@@ -20,37 +31,353 @@ Parameters
      - tails resolved and sent per group. 2 and 3 build and work, but they
        cut the throughput of short packets below 4 flits per cycle, and they
        do not reduce the cell count (runs/trial_placement.rst)
+   * - initial transmit credits
+     - 256 flits
+     - the far end's input buffer, taken as the same block's
    * - INIT_GUARD
      - 256 link_clk cycles
      - must exceed the link's round trip, both PHYs included
 
-Clocks and resets
------------------
+Pins
+----
+
+Signal pins sit on the die edge, 0.2 um deep, on two layers per edge. The
+map below is read from the hand-off LEF of the a9c54c5 build, and
+scripts/check_lef.py holds it to the GDS and the database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers (pins)
+     - span along the edge (um)
+   * - south
+     - phy_rx_data, phy_rx_valid
+     - M5 257, M7 256
+     - x 4.176 to 81.984
+   * - south
+     - link_clk, link_rst_n
+     - M5 (link_clk), M7 (link_rst_n)
+     - x 90.288 and 94.4
+   * - south
+     - phy_tx_data, phy_tx_ready
+     - M5 257, M7 256
+     - x 102.672 to 200.976
+   * - north
+     - tl_rx_data, tl_rx_sop, tl_rx_eop, tl_rx_valid, tl_rx_ready
+     - M5 263, M7 262
+     - x 4.176 to 81.984
+   * - north
+     - tl_tx_data, tl_tx_sop, tl_tx_eop, tl_tx_valid, tl_tx_ready
+     - M5 263, M7 262
+     - x 102.672 to 200.976
+   * - west
+     - ahb_*, hclk, hresetn
+     - M4 45, M6 44
+     - y 105.936 to 140.784
+   * - east
+     - scan_clk, scan_en, test_mode, scan_in, scan_out
+     - M4 18, M6 17
+     - y 6.192 to 29.04
+
+Pin shapes are 0.024 by 0.2 um on M4 and M5 and 0.032 by 0.2 um on M6 and
+M7. The LEF blocks every layer from M1 to M9 over the whole block, less an
+opening of one minimum spacing around each pin on the pin's layer, so that a
+router at the top can reach the pin in line from outside the edge. A pitch
+would have uncovered the block's own wires beside some pins, which the check
+found on the a9c54c5 build (five on M5 and three on M7). Access at the
+spacing opening has not been tried in a route at the top yet.
+
+Clocks
+------
 
 link_clk comes from the PHY transmit PLL and enters at the middle of the
 south edge. hclk comes from the configuration fabric and is asynchronous to
 link_clk. With hclk stopped the link runs on the reset value of CTRL.
 scan_clk is used only with test_mode high, when both clock muxes select it.
 
-link_rst_n is asynchronous at the pin and must last at least 4 link_clk
-cycles with link_clk running. hresetn must be deasserted synchronously to
-hclk and last at least 2 hclk cycles. Either may be asserted alone.
+.. list-table::
+   :header-rows: 1
 
-The clock latency that the parent sees, the scheduled offsets and their
-table (constraints/clock_offsets.csv) are given with the clock tree. Port
-registers carry no offset.
+   * - figure
+     - SS
+     - TT
+     - FF
+     - run
+   * - link_clk insertion, latest unscheduled sink (limit 350 ps at SS)
+     - 319.3 ps
+     - not measured
+     - not measured
+     - third route
+   * - link_clk mean arrival over its registers
+     - 293.0 ps
+     - 227.6 ps
+     - 190.4 ps
+     - a9c54c5 build
+   * - hclk mean arrival over its registers
+     - 128.8 ps
+     - 95.1 ps
+     - 76.0 ps
+     - a9c54c5 build
+   * - link_clk skew apart from offsets (limit 80 ps)
+     - 44.4 ps
+     - not measured
+     - 30.3 ps
+     - third route
 
-Pins and power
+Arrivals are measured from the block's clock pin, without the top's driver.
+scripts/check_clocks.py gave the a9c54c5 build the same insertion, skew and
+port-register figures as the third route, whose routing it repeats.
+
+The base die distributes link_clk on a spine with 350 ps of insertion at SS,
+and the block's tree was built to the same figure. What matters at the
+ports is the block's mean arrival, since the port budgets count from it. If
+the base die feeds the block's link_clk pin from the root of its spine, the
+block's registers see an edge about 57 ps (350 less 293) before the base
+die's registers at SS. An input path from a base-die register then loses
+that much of its budget, an output path gains it, and hold goes the other
+way. We suggest feeding the block's pin about that far down the spine, or
+keeping the difference in the top's budget. How the difference moves at FF
+depends on how the spine scales, which only the top knows.
+
+Port timing
+-----------
+
+Every port budget counts from the clock arrival at a reference register of
+the block near the mean arrival, so that the budget does not move with the
+block's insertion. The hand-off SDC names the reference register for each
+port (set_input_delay and set_output_delay with -reference_pin). Every input
+is registered before any logic of consequence and every output comes from a
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside, in and out
+     - worst setup slack at SS
+     - worst hold slack at FF
+   * - phy_rx_*, phy_tx_*
+     - link_clk
+     - 315 ps
+     - in 117.7 ps, out 306.3 ps
+     - in 22.1 ps, out 38.9 ps
+   * - tl_rx_*, tl_tx_*
+     - link_clk
+     - 445 ps
+     - in -3.8 ps, out 120.2 ps
+     - in 18.3 ps, out 43.8 ps
+   * - ahb_*, hresetn
+     - hclk
+     - 1,000 ps
+     - in 414.6 ps, out 754.6 ps
+     - in 9.0 ps, out 61.3 ps
+   * - scan_in[14:0], scan_out[14:0], scan_clk
+     - link_clk
+     - 355 ps (40% of the period), idle in this mode
+     - not compared
+     - not compared
+   * - scan_in[15], scan_out[15]
+     - hclk
+     - 800 ps, idle in this mode
+     - not compared
+     - not compared
+
+The slacks come from the a9c54c5 build in a plain OpenSTA session with the
+final netlist, its SPEF and the hand-off SDC (scripts/port_slacks.tcl). The
+-3.8 ps on the transaction-layer inputs is the setup miss that sign-off
+reads as -4.5 ps on the third route (signoff/pending).
+
+At the top, a port's budget starts at the block's link_clk or hclk pin plus
+the reference register's arrival behind it, the late arrival for setup and
+the early one for hold. The hand-off gives those arrivals for each corner in
+phobos_ll_<corner>_clocks.csv:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - reference register
+     - SS early / late
+     - TT early / late
+     - FF early / late
+   * - link_clk
+     - u_rx_framer.input_data[202]/CLK
+     - 269.5 / 316.4 ps
+     - 209.4 / 245.4 ps
+     - 175.4 / 205.3 ps
+   * - hclk
+     - u_ahb_regs.copy_rx_errors_q[8]/CLK
+     - 111.6 / 132.9 ps
+     - 83.0 / 98.3 ps
+     - 66.8 / 78.7 ps
+
+With the Liberty view at the top, an input's delay is its budget plus that
+arrival, and an output's delay is its budget less it, each taken against the
+block's clock pin (for example set_input_delay with -reference_pin
+u_block/link_clk). scripts/check_views.py builds such a top and compares its
+port slack with the flat netlist.
+
+The views are not as exact as the flat netlist. On the a9c54c5 build the
+views' port slack differs from the flat netlist's by more than the 5 ps we
+wanted, in the same direction on every port of a group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - inputs, view less flat
+     - outputs, view less flat
+   * - setup at SS
+     - +20.6 to +40.3 ps
+     - -28.6 to -7.9 ps
+   * - hold at SS
+     - +5.1 to +24.7 ps
+     - +24.9 to +54.7 ps
+   * - setup at FF
+     - +10.1 to +21.4 ps
+     - -13.2 to -4.1 ps
+   * - hold at FF
+     - +3.5 to +14.7 ps
+     - +12.7 to +32.0 ps
+
+The causes lie in how OpenROAD's write_timing_model builds a view. It sets
+the derates aside while it works, and it makes each setup and hold arc a
+single value at an ideal input transition, so an input arc leaves out 5% of
+the data path and of the capture clock and the port's own transition. With
+the derates taken out of both sides, the inputs' setup difference at SS fell
+from 32 ps to 15 ps on average. An output arc holds only the late
+clock-to-output delay, which a hold check then uses, so the views read hold
+at the outputs 13 to 55 ps better than it is. The output pins carry their
+internal net's capacitance, and the arcs' load tables count it again, which
+we take to be why setup at the outputs reads worse, most on the
+transaction-layer outputs with their 10 fF loads. This last cause is read
+from the tool's source and not yet shown by a test. Until the views are
+better, the top's paths through the block's ports should be signed off
+against the flat netlist with its SPEF and the hand-off SDC, or given these
+differences as margin, hold at the outputs above all.
+
+Scheduled offsets
+-----------------
+
+The clock tree clocks the 12 macros early by a planned 80 ps at SS and 50 ps
+at FF (constraints/clock_offsets.csv), which helps their read paths and
+their input hold. Port registers carry no offset. On the third route they
+sat within +17.8 ps (SS) and +11.4 ps (FF) of the mean arrival, against
+35 ps, and the macros' offsets agreed with the plan within 14.6 and 5.9 ps.
+
+The early macro clock reaches the ports in one place: the input buffer's
+read data goes straight to the tl_rx_data port registers, as well as to the
+skid registers, so those registers' setup gains from the offset. Their clock,
+and so the outputs' launch, stays at the mean. The offset table document
+(doc/clock_offsets.rst) is generated by scripts/offset_table.py and is to be
+filled from the signed-off build.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - at the pin
+     - shortest
+   * - link_rst_n
+     - link_clk
+     - asynchronous, active low, synchronized inside the block
+     - 4 link_clk cycles with link_clk running
+   * - hresetn
+     - hclk
+     - active low, deasserted synchronously to hclk
+     - 2 hclk cycles
+
+Either may be asserted alone while the other domain runs, and no order is
+needed between them at power-up, provided each clock runs during its reset.
+Counting the first rising edge of link_clk that samples link_rst_n low as
+edge 1, the link domain's outputs take their reset values at edge 4 and keep
+them until the fourth rising edge that samples link_rst_n high. After a link
+reset the block initializes the link with the far end, and a transfer
+offered at tl_tx before the link is up is not taken. The path from the
+link_rst_n pin to the first synchronizer stage is bounded to one link_clk
+period.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - function
+   * - scan_clk
+     - shift clock, through both clock muxes with test_mode high
+   * - test_mode
+     - selects scan_clk and holds each scan_out low when it is low
+   * - scan_en
+     - selects SI at every scan flop and opens every clock gate
+   * - scan_in[14:0], scan_out[14:0]
+     - chains 0 to 14, link_clk registers, 609 flops each
+   * - scan_in[15], scan_out[15]
+     - chain 15, hclk registers, 151 flops
+
+The chain lengths are those of the a9c54c5 build and of the third route. Each
+scan flop drives the chain from QN, so each flop inverts, and with odd
+lengths a vector comes out of every chain inverted. In shift mode every port
+is timed against scan_clk, 10 ns, with 4.0 ns outside in and out. Shift-mode
+hold is open on the third route (signoff/pending).
+
+Supplies
+--------
+
+The supply pins are the M9 straps, 1.6 um wide from y = 2.151 to 144.729 um:
+VDD has 9 straps from x = 8.56 um and VSS 10 straps from x = 5.36 um, each
+every 21.6 um. The top's grid connects to them from above.
+
+The block's static drop is at most 3% of the supply on each rail, from the
+M9 pins to its cells. On the third route VSS reached 3.12% (21.8 mV, open)
+and VDD stayed within. The drops of block and top add, so the top must hold
+its own drop up to the block's M9 pins to its total budget less the block's
+3%.
+
+Hand-off files
 --------------
 
-PHY pins are on the south edge and transaction-layer pins on the north
-edge, on M5 and M7. AHB pins are on the west edge and the test pins on the
-east edge, on M4 and M6. Signals use M2 to M7. The supply pins are the M9
-straps (VDD and VSS), and the parent's grid connects to them from above.
+make handoff builds the set in build/flow/handoff from the final database,
+and make check-handoff runs the checks on it.
 
-Hand-off views
---------------
+.. list-table::
+   :header-rows: 1
 
-GDS, LEF, Liberty timing views per corner, the netlist, SPEF per corner, the
-SDC for both modes and the offset table are built by the flow. They are not
-built yet at this stage of the project.
+   * - file
+     - made by
+   * - phobos_ll.lef
+     - flow/handoff_abstract.tcl, with the pin openings
+   * - phobos_ll.gds
+     - the final stage (copied)
+   * - phobos_ll_ss.lib, phobos_ll_tt.lib, phobos_ll_ff.lib
+     - flow/handoff_view.tcl, one session a corner, without the ports' drivers
+   * - phobos_ll_ss_clocks.csv, phobos_ll_tt_clocks.csv, phobos_ll_ff_clocks.csv
+     - flow/handoff_view.tcl, the reference arrivals above
+   * - phobos_ll.func.sdc, phobos_ll.shift.sdc
+     - flow/handoff_sdc.tcl, read on the routed parasitics with the reference
+       registers named, readable without the sign-off installation
+   * - phobos_ll.v, phobos_ll.spef
+     - the final stage (copied)
+   * - clock_offsets.csv
+     - the offset table (copied)
+
+The checks are scripts/check_lef.py (pins, layers and obstructions against
+the GDS and the database), scripts/check_handoff_sdc.tcl (each SDC read back
+in a plain OpenSTA session, no message, check_setup clean) and
+scripts/check_views.py (the views at SS and FF against the flat netlist).
+
+On the a9c54c5 build the LEF check passed and the func SDC read back with no
+message and a clean check_setup, with the same setup slack (-3.8 ps at SS) as
+in OpenROAD. The shift SDC read back with no message, but check_setup found
+11,573 unconstrained endpoints, the same count as the project's shift SDC
+gives in OpenROAD, so that is open in the shift constraints and not in the
+hand-off. The views check passed only with the differences recorded above.
+The offset table document has not been generated.

@@ -161,6 +161,39 @@ report_stage ECO_REPAIR "resized"
 repair_design_with_test_nets -slew_margin $::env(ECO_REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_REPAIR_SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(ECO_REPAIR_SETUP_MARGIN_PS) -skip_pin_swap -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_REPAIR_HOLD_MARGIN_PS) -verbose
+
+# Useful skew where repair left setup misses: a register whose clock comes early gets a
+# buffer on its clock pin, if its D has the hold and its Q the setup slack to spare.
+proc worst_slack_at {pin_name side corner} {
+  set paths [find_timing_paths -path_delay $side -scenes [sta::find_scene $corner] \
+    {*}[expr {$side eq "max" && [string match */CLK $pin_name] ? [list -from $pin_name] : [list -to $pin_name]}] -group_path_count 1]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+# Endpoints first: a later search frees the path ends of an earlier one.
+set misses {}
+foreach path_end [find_timing_paths -path_delay max -scenes [sta::find_scene ss] -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+  lappend misses [list [get_full_name [[$path_end path] pin]] [expr {[$path_end slack] * 1e12}]]
+}
+set skew_cells 0
+foreach miss $misses {
+  lassign $miss endpoint slack
+  if {![regexp {^(.*)/(D|SI)$} $endpoint -> register]} continue
+  set clock_pin $register/CLK
+  if {[llength [get_pins -quiet $clock_pin]] != 1} continue
+  set hold_ff [worst_slack_at $endpoint min ff]
+  set setup_out [worst_slack_at $clock_pin max ss]
+  if {$hold_ff < $::env(ECO_REPAIR_SKEW_SPARE_PS) || $setup_out < $::env(ECO_REPAIR_SKEW_SPARE_PS)} continue
+  insert_buffer -buffer_cell $::env(ECO_REPAIR_SKEW_CELL) -load_pins [get_pins $clock_pin] -buffer_name skew_$skew_cells -net_name skew_net_$skew_cells
+  incr skew_cells
+  puts [format "ECO_REPAIR skew cell on %s: setup %.1f ps, hold at FF %.1f ps, setup from its output %.1f ps" $clock_pin $slack $hold_ff $setup_out]
+}
+puts "ECO_REPAIR skew cells: $skew_cells"
+if {$skew_cells} {
+  repair_timing -hold -hold_margin $::env(ECO_REPAIR_HOLD_MARGIN_PS) -verbose
+}
 report_stage ECO_REPAIR "repaired, unrouted"
 
 # new and resized cells

@@ -89,6 +89,8 @@ ECO_REPAIR_SLEW_MARGIN_PCT = 10
 ECO_REPAIR_SETUP_MARGIN_PS = 3
 ECO_REPAIR_HOLD_MARGIN_PS = 8
 ECO_REPAIR_REROUTE = changed
+ECO_REPAIR_SKEW_CELL = BUFx2_ASAP7_75t_R
+ECO_REPAIR_SKEW_SPARE_PS = 30
 
 # fill and final views
 # Each Vt's rows of implant take fill of their own Vt.

@@ -1,7 +1,7 @@
 # Post-route repair that adds and resizes cells, on the routed block after the threshold
-# swaps: slew and capacitance, setup at the slow corner and hold at both, on the routed
-# block's extraction. Only new and resized cells are legalized, the nets whose pins
-# changed or moved lose their wires, and the router routes them again.
+# swaps: clock offsets, slew and capacitance, setup at the slow corner and hold at both,
+# on the routed block's extraction. Only new and resized cells are legalized, and the
+# block is routed again from its guides.
 source flow/common.tcl
 source flow/extraction.tcl
 read_stage_db $::env(ECO_DB)
@@ -228,8 +228,7 @@ dict for {name cell} $cells_before {
 check_placement -verbose
 global_connect
 
-# Nets to route again: those on a pin that changed its net, and those on an edited or
-# moved cell.
+# nets whose pins changed or moved
 set connections_after [pin_nets $block]
 set reroute [dict create]
 dict for {pin net} $connections_before {
@@ -265,41 +264,18 @@ foreach inst [$block getInsts] {
 if {$moved} {
   error "ECO_REPAIR: $moved locked cells moved"
 }
-set opened 0
-foreach name [dict keys $reroute] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr opened
-  }
-}
-puts "ECO_REPAIR nets to route again: [dict size $reroute], wires taken off: $opened"
+puts "ECO_REPAIR nets whose pins changed or moved: [dict size $reroute]"
 
-# In mode all, every signal wire goes and the router routes the block again from the
-# guides.
-if {$::env(ECO_REPAIR_REROUTE) eq "all"} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# Every signal wire goes and the router routes the block again from its guides. The
+# router routes every net that has guides over the wires that it finds, and with the
+# unchanged nets' guides taken off it still met 932,195 markers at 30% of its first
+# pass (runs/fourth_route.rst).
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
-
-# The detailed router routes every net that has guides, over any wires it has, so the
-# nets that keep their wires give up their guides.
-if {$::env(ECO_REPAIR_REROUTE) eq "changed"} {
-  set kept 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      $net clearGuides
-      incr kept
-    }
-  }
-  puts "ECO_REPAIR nets kept as routed: $kept"
-}
 
 detailed_route \
   -output_drc $report_dir/route_drc.rpt \

@@ -359,6 +359,23 @@ $(ECO_REPAIR_DIR)/stamp: $(ECO_DB) FORCE
 $(ECO_REPAIR_DB): $(ECO_REPAIR_DIR)/stamp
 	$(call run,$(ECO_REPAIR_DIR)/eco_repair.log,$(OPENROAD_RUN) flow/eco_repair.tcl)
 
+# threshold swaps once more on the repaired block's new routing, hold swaps included
+ECO_SWAP_DIR := $(FLOW_DIR)/eco_swap
+ECO_SWAP_DB := $(ECO_SWAP_DIR)/$(TOP).odb
+export ECO_SWAP_DIR ECO_SWAP_DB
+ECO_SWAP_INPUTS := $(ECO_REPAIR_DB) $(OPENROAD_COMMON) flow/extraction.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_swap.tcl $(SDC_FUNC)
+ECO_SWAP_SETTINGS := ECO_SETUP_MARGIN_PS NUM_THREADS
+
+.PHONY: eco_swap
+eco_swap: $(ECO_SWAP_DB)
+
+$(ECO_SWAP_DIR)/stamp: $(ECO_REPAIR_DB) FORCE
+	$(call stamp,$(ECO_SWAP_INPUTS),$(ECO_SWAP_SETTINGS))
+
+$(ECO_SWAP_DB): $(ECO_SWAP_DIR)/stamp
+	$(call run,$(ECO_SWAP_DIR)/eco.log,ECO_SWAP_STEP=choose $(OPENROAD_RUN) flow/eco_swap.tcl)
+	$(call run,$(ECO_SWAP_DIR)/eco_apply.log,ECO_SWAP_STEP=apply $(OPENROAD_RUN) flow/eco_swap.tcl)
+
 # fill, extraction, final views and GDS
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_ODB := $(FINAL_DIR)/$(TOP).odb
@@ -368,7 +385,7 @@ FINAL_SPEF := $(FINAL_DIR)/$(TOP).spef
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 FINAL_LYT := $(FINAL_DIR)/$(TOP).lyt
 export FINAL_DIR FINAL_ODB FINAL_DEF FINAL_VERILOG FINAL_SPEF FILL_CELLS FINAL_REMOVE_CELLS
-FINAL_INPUTS := $(ECO_REPAIR_DB) $(OPENROAD_COMMON) flow/extraction.tcl flow/final.tcl $(SDC_FUNC)
+FINAL_INPUTS := $(ECO_SWAP_DB) $(OPENROAD_COMMON) flow/extraction.tcl flow/final.tcl $(SDC_FUNC)
 FINAL_SETTINGS := FILL_CELLS FINAL_REMOVE_CELLS NUM_THREADS
 GDS_LEFS = $(IMAGE_LEFS)
 GDS_CELLS = $(foreach vt,$(subst VT,,$(SYNTH_VT)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -378,7 +395,7 @@ ORFS_UTIL = $(PLATFORM_DIR)/../../util
 .PHONY: final
 final: $(FINAL_GDS)
 
-$(FINAL_DIR)/stamp: $(ECO_REPAIR_DB) FORCE
+$(FINAL_DIR)/stamp: $(ECO_SWAP_DB) FORCE
 	$(call stamp,$(FINAL_INPUTS),$(FINAL_SETTINGS))
 
 $(FINAL_ODB) $(FINAL_DEF) $(FINAL_VERILOG) &: $(FINAL_DIR)/stamp

@@ -7,11 +7,12 @@ link. This note gives what the top needs from the block: its pins, its clock
 and port timing, resets, the parameters that the two ends of a link must
 agree on, test, supplies and the hand-off files.
 
-Figures name the run that made them. The third route (runs/third_route.rst)
-is the latest recorded run. Figures that only the hand-off scripts give come
-from the build of the flow at a9c54c5 on 24 December, which is not yet
-recorded in runs/ and is not signed off (below, the a9c54c5 build). Both are
-to be replaced by the signed-off build's figures.
+Figures name the run that made them. Most come from the third route
+(runs/third_route.rst). Figures that only the hand-off scripts give come from
+the third route rebuilt at a9c54c5 (runs/correlation.rst), which repeats its
+routing (below, the a9c54c5 build). The fourth route (runs/fourth_route.rst)
+is later, and the README gives its figures. No build is signed off yet, so
+every figure here is to be replaced by the signed-off build's.
 
 Link parameters
 ---------------

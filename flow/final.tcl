@@ -1,7 +1,7 @@
 # Fill, final database and DEF, then extraction, timing and the netlist
 source flow/common.tcl
 source flow/extraction.tcl
-read_stage_db $::env(ECO_REPAIR_DB)
+read_stage_db $::env(ECO_SWAP_DB)
 set_parasitics
 set block [ord::get_db_block]
 set report_dir $::env(FINAL_DIR)

@@ -7,7 +7,7 @@ set ::env(ECO_SWAPS) $::env(ECO_SWAP_DIR)/swaps.txt
 if {$::env(ECO_SWAP_STEP) eq "apply"} {
   set ::env(ECO_DB) $::env(ECO_SWAP_DB)
   source flow/eco_apply.tcl
-  return
+  exit
 }
 source flow/eco.tcl
 

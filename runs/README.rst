@@ -91,6 +91,27 @@ SRAM views is an estimate.
      - 64,819
      - 9,400 of standard cells
 
+   * - `correlation <correlation.rst>`_
+     - a9c54c5 (third route rebuilt)
+     - flow timing against sign-off's on one database
+     - -4.4 (flow), -4.5 (sign-off)
+     - -8.1
+     - -3.4
+     - 0
+     - as the third route
+     - 64,819
+     - 9,400 of standard cells
+   * - `fourth route <fourth_route.rst>`_
+     - 289ded7 to route, 8498be1 and b751e1e for the ECOs
+     - routed, repair ECO routed again, swaps, GDS, hand-off, whole sign-off run
+     - +5.0 (sign-off)
+     - 0
+     - met (func), -40.8 (shift)
+     - 0
+     - 0 router markers; deck M7.W.2 108, M8.L.1 1
+     - 66,603 routed nets
+     - 9,390 of standard cells
+
 RTL freeze
 ----------
 

@@ -100,13 +100,102 @@ Flow figures
    * - repair ECO, before its route
      - +3.4 / 0
      - +8.0
-   * - repair ECO routed, final extraction
-     - FINAL_SETUP
-     - FINAL_HOLD
+   * - repair ECO routed again from its guides, extracted
+     - -28.1 / -357.2
+     - -2.4
+   * - after 49 setup and 2 hold threshold swaps (eco_swap)
+     - +5.0 / 0
+     - +6.1
 
 The global route before its repair is worse than the third route's (-72.6 ps)
 because the shift-mode repair put hold buffers on functional input paths:
 tl_rx_ready passed three of them (100 ps) on its way to the input buffer's
 pointers. The global-route repair resized two of them and took out the third.
 
-SIGNOFF_SECTION
+Routing the whole block again after the repair cost 31 ps of setup at SS
+against the repair's estimate (+3.4 to -28.1 ps), far more than the 7 ps
+that the closing notes report for a smaller block. A second threshold-swap
+pass on the new routing (flow/eco_swap.tcl, which reuses flow/eco.tcl and
+adds hold swaps towards slower flavours) brought it back without touching a
+wire: 51 swaps, 66,603 routed nets as before.
+
+The eco_swap stage and the final stage of this build were run by their
+scripts with make's settings (make run-openroad, then the GDS rule's two
+commands), because a make handoff at 4 threads had restamped global
+placement, whose settings include the thread count, and make would have
+rebuilt the block from there. ``make final`` from an empty build folder runs
+the same scripts in the same order.
+
+Sign-off
+--------
+
+``signoff run ... --record -j 8`` on this build (runs/signoff.csv). Its
+verdict line read SIGNOFF FAIL only because six pending rows had nothing
+left to fail, which are removed now, and because shift-mode output hold was
+new. With those rows the verdict is OPEN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - third route
+     - fourth route
+   * - setup at SS, func
+     - -4.5 ps (2 endpoints)
+     - +5.0 ps, pass
+   * - hold at FF, func
+     - -3.4 ps (7 endpoints)
+     - pass
+   * - hold in shift mode, SS / TT / FF
+     - -30.6 / -42.3 / -47.4 ps
+     - -3.0 / -27.5 / -40.8 ps
+   * - output hold in shift mode at FF
+     - pass
+     - -11.2 ps (28 outputs)
+   * - slew
+     - 5 pins over, worst 398 ps
+     - pass
+   * - router checker (routing rules)
+     - 14,317 minimum-area markers on M2 and others
+     - pass
+   * - static drop, worst rail
+     - VSS 3.12%
+     - 2.61% (18.3 mV), pass
+   * - DRC deck
+     - V1.M2.EN.2 20,299 and six more rules
+     - M7.W.2 108, M8.L.1 1
+   * - GDS wires against the database (LVS)
+     - 7 missing
+     - pass
+   * - mutants
+     - 25 of 30
+     - 25 of 30
+
+The remaining deck markers come from the M6-to-M9 via stacks of the grid
+(signoff/pending gives the cause and a grid that draws none of them on the
+floorplan). Shift-mode hold and output hold need a repair in shift mode on
+the routed extraction, which the ECO does not yet do.
+
+Project checks on the final database
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clocks (scripts/check_clocks.py)
+     - insertion at SS 355.3 ps against 350 (fail); skew 55.8 / 42.6 ps; port registers +32.5 / +23.2 ps; offsets within 6.5 / 9.2 ps of the table (input buffer) and 7.1 / 4.6 ps (retry buffer)
+   * - hold buffers
+     - 7,563 cells, 5.88% of the cell area
+   * - threshold mix
+     - SLVT 6.05% of cells
+   * - four-state reset
+     - pass, no unknown control output
+   * - hand-off LEF against GDS and database
+     - pass, and every altered copy of the self-test fails
+   * - hand-off SDC read back
+     - func pass; shift fails check_setup (signoff/pending)
+   * - hand-off views against the flat netlist
+     - FF setup at the tl_* inputs 15.2 to 24.5 ps apart (fail)
+

@@ -58,3 +58,18 @@ as below. The inputs were made in build folders and are not kept.
    * - flow/eco.tcl and flow/eco_apply.tcl: every pin keeps its net
      - not yet seen to fail: the pin swap that moved a net on the third route came before this check existed
      - open
+   * - scripts/check_lef.py (hand-off LEF against GDS and database)
+     - seven altered copies of the LEF made by its --self-test (a pin moved 0.048 um, renamed, on another layer, an obstruction layer left out, a whole-block obstruction over M5 pins, an unparsed line, another SIZE)
+     - each copy fails; the first real run also failed on metal uncovered beside pins, which set the openings to one minimum spacing
+   * - scripts/check_handoff_sdc.tcl (SDC read back in plain OpenSTA)
+     - the project SDC itself (no generated header), the same with a header (it sources the sign-off command's file), a copy with one reference pin renamed
+     - fails on each
+   * - scripts/check_views.py (views against the flat netlist)
+     - the views of the earlier flow/handoff_view.tcl, which kept the ports' driving cell
+     - fails on three groups outside the recorded bands
+   * - scripts/offset_table.py and scripts/offset_paths.tcl
+     - the committed offset table, whose path column names no register; a paths file with a group missing
+     - fails on both
+   * - flow/eco_repair.tcl: no locked cell moves in the legalization
+     - not yet seen to fail
+     - open

@@ -192,6 +192,10 @@ Project checks on the final database
      - SLVT 6.05% of cells
    * - four-state reset
      - pass, no unknown control output
+   * - scan shift through all 16 chains (9,286 flops) on the final netlist
+     - pass
+   * - idle to full-load standard-cell power
+     - 6.70% (58.4 mW standard cells at full load)
    * - hand-off LEF against GDS and database
      - pass, and every altered copy of the self-test fails
    * - hand-off SDC read back

@@ -68,6 +68,10 @@ module phobos_link_monitor
   logic [9:0] last_new_frp = '0;
   logic [2:0] last_new_seq = '0;
 
+  // running totals over new sequenced packets, never cleared
+  longint     new_flits = 0;
+  longint     rtc_returned = 0;
+
   // request tracking at phy_rx_data
   bit         run_active = 0;
   bit         pending = 0;
@@ -158,6 +162,8 @@ module phobos_link_monitor
         if (f_cmd(head) == CMD_TRET) tret_sent++;
         if (f_frp(last) == 10'(last_new_frp + p.len) && f_seq(last) == 3'(last_new_seq + 1)) begin
           new_packets++;
+          new_flits += longint'(p.len);
+          rtc_returned += longint'(f_rtc(last));
           entry.frp = f_frp(last);
           entry.seq = f_seq(last);
           entry.rtc = f_rtc(last);

@@ -26,6 +26,10 @@ module phobos_link_partner
   int start_skew = 0;
   int send_enable = 1;
 
+  // out of protocol: every PRET, TRET and transaction tail carries rrp_held instead of the last good FRP
+  bit         rrp_hold = 0;
+  logic [9:0] rrp_held = '0;
+
   // observations
   int rx_error_count = 0;
   int rx_crc_errors = 0;
@@ -133,6 +137,10 @@ module phobos_link_partner
     replay_active = 0;
     replay_next = 0;
     current_active = 0;
+  endfunction
+
+  function automatic logic [9:0] rrp_out();
+    return rrp_hold ? rrp_held : last_frp;
   endfunction
 
   function automatic bit is_up();
@@ -379,7 +387,7 @@ module phobos_link_partner
   endfunction
 
   function automatic packet_t restamp(packet_t p);
-    p.flits[p.len - 1][73:64] = last_frp;
+    p.flits[p.len - 1][73:64] = rrp_out();
     p.flits[p.len - 1][127:96] = '0;
     return seal(p);
   endfunction
@@ -466,7 +474,7 @@ module phobos_link_partner
         index = replay_next - retry_base;
         if (index < retry_queue.size()) begin
           current = restamp(retry_queue[index]);
-          rrp_sent = last_frp;
+          rrp_sent = rrp_out();
           current_index = 0;
           current_active = 1;
           replay_next++;
@@ -479,7 +487,7 @@ module phobos_link_partner
         p = source.pop_front();
         credits -= int'(p.len);
         current = stamp_new(p);
-        rrp_sent = last_frp;
+        rrp_sent = rrp_out();
         phobos_scoreboard::expect_packet(DIR_RX, current);
         current_index = 0;
         current_active = 1;
@@ -494,10 +502,10 @@ module phobos_link_partner
         p.flits[0][127:64] = '0;
         p = stamp_new(p);
         group[lane*128 +: 128] = p.flits[0];
-        rrp_sent = last_frp;
-      end else if (rrp_sent != last_frp) begin
-        group[lane*128 +: 128] = link_flit(CMD_PRET, 1'b0, 1'b0, last_frp, '0, '0, '0);
-        rrp_sent = last_frp;
+        rrp_sent = rrp_out();
+      end else if (rrp_sent != rrp_out()) begin
+        group[lane*128 +: 128] = link_flit(CMD_PRET, 1'b0, 1'b0, rrp_out(), '0, '0, '0);
+        rrp_sent = rrp_out();
       end
     end
     return group;

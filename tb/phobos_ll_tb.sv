@@ -57,6 +57,10 @@ module phobos_ll_tb;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
   logic         ahb_irq;
+  logic         scan_clk = 0;
+  logic         scan_en = 0;
+  logic         test_mode = 0;
+  logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
   logic [511:0] partner_tx;
@@ -94,10 +98,10 @@ module phobos_ll_tb;
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .ahb_irq       (ahb_irq),
-    .scan_clk      (1'b0),
-    .scan_en       (1'b0),
-    .test_mode     (1'b0),
-    .scan_in       (16'h0000),
+    .scan_clk      (scan_clk),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
 
@@ -127,7 +131,7 @@ module phobos_ll_tb;
   phobos_tl_agent agent (
     .clk             (link_clk),
     .link_in_reset   (link_in_reset),
-    .checks_on       (link_reset_applied),
+    .checks_on       (link_reset_applied && !scan_session),
     .tl_tx_data      (tl_tx_data),
     .tl_tx_valid     (tl_tx_valid),
     .tl_tx_sop       (tl_tx_sop),
@@ -173,13 +177,17 @@ module phobos_ll_tb;
     .hresp  (ahb_hresp)
   );
 
-  // clocks
+  // clocks; each stops low when its running bit is cleared
+  bit link_clk_running = 1;
+  bit hclk_running = 1;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) link_clk = ~link_clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (link_clk_running || link_clk) link_clk = ~link_clk;
+    end
   end
-
-  bit hclk_running = 1;
 
   initial forever begin
     #1.0;
@@ -250,13 +258,30 @@ module phobos_ll_tb;
       if ($isunknown({phy_tx_data, tl_rx_data, tl_rx_valid, tl_rx_sop, tl_rx_eop, tl_tx_ready}))
         fail("link output unknown after reset");
     end
-    if (link_reset_applied && hreset_applied && scan_out !== 16'h0000) fail("scan_out not low in functional mode");
+    if (link_reset_applied && hreset_applied && !test_mode && scan_out !== 16'h0000)
+      fail($sformatf("scan_out %04h with scan_in %04h in functional mode", scan_out, scan_in));
     if (link_first_cycle && tl_tx_ready !== 1'b0) fail("tl_tx_ready high in the first cycle after link reset");
     if (link_first_cycle) first_cycle_checks++;
     if (debug && (low_seen != 0 || high_seen < 6))
       $display("DBG %0d rst %b low %0d high %0d in_reset %b tx_zero %b tl_tx_ready %b tl_rx_valid %b", cycle, link_rst_n,
                low_seen, high_seen, link_in_reset, phy_tx_data == '0, tl_tx_ready, tl_rx_valid);
   end
+
+  // scan_in changes every cycle in functional mode, which scan_out must not show; an xorshift of its own leaves the
+  // runs' random sequences as they were
+  logic [31:0] scan_pattern = 32'h2545_F491;
+  logic [15:0] scan_drive = '0;
+  bit          scan_session = 0;
+
+  always @(posedge link_clk) begin
+    if (!scan_session) begin
+      scan_pattern = scan_pattern ^ (scan_pattern << 13);
+      scan_pattern = scan_pattern ^ (scan_pattern >> 17);
+      scan_pattern = scan_pattern ^ (scan_pattern << 5);
+    end
+  end
+
+  assign scan_in = scan_session ? scan_drive : scan_pattern[15:0];
 
   // watchdog, in link cycles
   int watchdog_cycles = 40000;
@@ -1127,6 +1152,7 @@ module phobos_ll_tb;
     if (monitor.sr_flits != 0) fail("backpressure: the block requested a retry without any injected error");
     expect_credits_idle("CREDITS after backpressure");
     retry_fill();
+    retry_space();
   endtask
 
   // flits and transaction flits that the block has sent and the far end has not acknowledged
@@ -1268,6 +1294,146 @@ module phobos_ll_tb;
     expect_credits_idle("CREDITS after the retry-buffer fill");
   endtask
 
+  // the header that the block holds back: the first packet taken at tl_tx and not yet sent, else the one offered there
+  function automatic int waiting_header_length();
+    if (phobos_scoreboard::expected[DIR_TX].size() != 0) return int'(f_lng(phobos_scoreboard::expected[DIR_TX][0].flits[0]));
+    if (tl_tx_valid[0] && tl_tx_sop[0]) return int'(f_lng(tl_tx_data[127:0]));
+    return 0;
+  endfunction
+
+  // The far end takes every packet and returns its tokens but holds its RRP back, out of protocol, so nothing in the
+  // block's retry buffer is acknowledged and retry space, not credits, stops the transmitter. In each round the block
+  // must use its 1,023 places exactly: a header waits only when it no longer fits, and while tokens are owed TRETs take
+  // the last places. The far end then acknowledges part of what is kept, all of it in every fourth round, and sends
+  // packets of its own in every other round so that the block owes tokens.
+  localparam int SPACE_ROUNDS = 16;
+
+  task automatic retry_space();
+    logic [31:0] data;
+    logic [9:0]  held;
+    longint      base;
+    longint      rx_taken_before;
+    longint      rtc_before;
+    int          kept;
+    int          owed;
+    int          waiting;
+    int          new_before;
+    int          tx_taken_before;
+    int          quiet_since;
+    int          start;
+    int          downs_before;
+    int          errors_before;
+    int          requests_before;
+    int          unacknowledged;
+    int          places;
+    int          pick;
+    int          owed_rounds;
+    int          least_kept;
+
+    drain();
+    expect_credits_idle("retry space: CREDITS before the RRP is held");
+    downs_before = partner.link_down_count;
+    errors_before = partner.rx_error_count;
+    requests_before = monitor.sr_flits;
+    held = partner.last_frp;
+    if (held != monitor.last_new_frp)
+      fail($sformatf("retry space: far end at FRP %0d, block last sent FRP %0d after draining", held, monitor.last_new_frp));
+    base = monitor.new_flits;
+    rx_taken_before = agent.rx_taken_flits;
+    rtc_before = monitor.rtc_returned;
+    partner.rrp_held = held;
+    partner.rrp_hold = 1;
+    agent.gen_enable = 1;
+    agent.gen_left = -1;
+    agent.gen_gap_pct = 0;
+    owed_rounds = 0;
+    least_kept = RETRY_PLACES;
+
+    for (int round = 0; round < SPACE_ROUNDS; round++) begin
+      partner.gen_enable = round % 2;
+      partner.gen_left = -1;
+      partner.gen_gap_pct = 0;
+
+      // fill until the block sends no sequenced packet for 40 cycles; the far end sends for at least 60 cycles, which
+      // covers the time its RRP takes to free places, and stops halfway through the quiet
+      start = int'(cycle);
+      quiet_since = int'(cycle);
+      new_before = monitor.new_packets;
+      while (int'(cycle) - quiet_since < 40 || partner.gen_enable) begin
+        @(posedge link_clk);
+        if (partner.gen_enable && int'(cycle) - quiet_since >= 20 && int'(cycle) - start >= 60) partner.gen_enable = 0;
+        if (monitor.new_flits - base > RETRY_PLACES)
+          fail($sformatf("retry space: %0d flits sent and not acknowledged, the retry buffer keeps at most %0d",
+                         monitor.new_flits - base, RETRY_PLACES));
+        if (monitor.new_packets != new_before) begin
+          new_before = monitor.new_packets;
+          quiet_since = int'(cycle);
+        end
+        if (int'(cycle) - start > 2000) begin
+          fail("retry space: the block kept sending new packets with its RRP held");
+          break;
+        end
+      end
+
+      // settled: the far end's last packets taken, tokens owed counted from what tl_rx took and RTC returned
+      partner.gen_enable = 0;
+      tx_taken_before = agent.tx_taken_flits;
+      hclk_cycles(IRQ_WAIT_HCLK);
+      reg_read(A_CREDITS, data);
+      if (monitor.new_packets != new_before) fail("retry space: the block sent a sequenced packet after settling");
+      kept = int'(monitor.new_flits - base);
+      owed = int'((agent.rx_taken_flits - rx_taken_before) - (monitor.rtc_returned - rtc_before));
+      waiting = waiting_header_length();
+      if (kept < least_kept) least_kept = kept;
+      if (owed > 0) owed_rounds++;
+      if (int'(data[26:16]) != RETRY_PLACES - kept)
+        fail($sformatf("retry space round %0d: CREDITS reads %0d free retry places with %0d flits kept", round, data[26:16],
+                       kept));
+      if (int'(data[8:0]) != 256 - partner.buffer_flits - partner.tokens_owed)
+        fail($sformatf("retry space round %0d: CREDITS reads %0d transmit credits, the far end holds %0d flits and owes %0d tokens",
+                       round, data[8:0], partner.buffer_flits, partner.tokens_owed));
+      if (agent.tx_taken_flits != tx_taken_before) fail($sformatf("retry space round %0d: tl_tx took flits after settling", round));
+      if (waiting == 0) fail($sformatf("retry space round %0d: no header waiting at tl_tx", round));
+      else if (owed == 0 && RETRY_PLACES - kept >= waiting)
+        fail($sformatf("retry space round %0d: header of %0d flits held with %0d retry places free and %0d credits",
+                       round, waiting, RETRY_PLACES - kept, data[8:0]));
+      if (owed > 0 && kept != RETRY_PLACES)
+        fail($sformatf("retry space round %0d: %0d tokens owed and %0d retry places free, but no TRET sent", round, owed,
+                       RETRY_PLACES - kept));
+
+      // acknowledge the oldest kept packets; the kept flits are the newest entries of the block's log
+      unacknowledged = 0;
+      places = 0;
+      for (int i = monitor.log_q.size() - 1; i >= 0 && places < kept; i--) begin
+        places += int'(monitor.log_q[i].len);
+        unacknowledged++;
+      end
+      if (places != kept || unacknowledged == 0) begin
+        fail($sformatf("retry space round %0d: %0d flits kept do not end at a packet of the log", round, kept));
+        break;
+      end
+      pick = (round % 4 == 3) ? unacknowledged : $urandom_range(1, unacknowledged);
+      partner.rrp_held = monitor.log_q[monitor.log_q.size() - unacknowledged + pick - 1].frp;
+      base += longint'(10'(partner.rrp_held - held));
+      held = partner.rrp_held;
+    end
+
+    // the far end returns to the protocol and acknowledges everything
+    partner.rrp_hold = 0;
+    stop_traffic();
+    drain();
+    $display("INFO retry space: %0d rounds, fewest flits kept at a stop %0d, %0d rounds ended with tokens owed",
+             SPACE_ROUNDS, least_kept, owed_rounds);
+    if (owed_rounds < SPACE_ROUNDS / 4)
+      fail($sformatf("retry space: only %0d rounds ended with tokens owed", owed_rounds));
+    if (partner.link_down_count != downs_before) fail("retry space: the link went down");
+    if (partner.rx_error_count != errors_before)
+      fail($sformatf("retry space: the far end saw a receive error (last: %s)", partner.last_error));
+    if (monitor.sr_flits != requests_before) fail("retry space: the block requested a retry");
+    expect_no_loss("retry space");
+    expect_credits_idle("CREDITS after the held RRP");
+  endtask
+
   // ---------------------------------------------------------------- power-up
 
   task automatic test_powerup();
@@ -1319,6 +1485,7 @@ module phobos_ll_tb;
     expect_no_loss("hclk stopped");
     late_init();
     init_cancel();
+    scan_gate();
   endtask
 
   // the block, past its guard with the far end's INIT flits erased, gets exactly one INIT with FLAG_A = 1, and the far
@@ -1458,6 +1625,144 @@ module phobos_ll_tb;
     traffic(1, 20, 6);
     link_cycles(400);
     drain();
+  endtask
+
+  // ---------------------------------------------------------------- test mode
+
+  // Before stitching a chain has no stage, so scan_out follows scan_in at once. After it, each flop of a chain is an SDFH
+  // whose QN feeds the next, so what enters leaves as many shift cycles later as the chain has flops, inverted once per
+  // flop. A chain that holds still while scan_in changes is shifted to find its length.
+  localparam int  SCAN_LONGEST = 1024;
+  localparam int  SCAN_WINDOW = 64;
+  localparam int  SCAN_SHIFTS = SCAN_LONGEST + SCAN_WINDOW;
+  localparam real SCAN_HALF_NS = 5.0;
+
+  task automatic scan_gate();
+    logic [15:0] follows;
+    logic [15:0] inverts;
+    logic [15:0] steady;
+    logic [15:0] seen;
+    logic [15:0] first_seen;
+    logic [15:0] shifted_in[SCAN_SHIFTS];
+    logic [15:0] shifted_out[SCAN_SHIFTS];
+    int          errors_before;
+    int          lag;
+    bit          agrees;
+
+    // both domains in reset with the PHY down, then the clocks stopped low; nothing at tl_rx is taken until the reset
+    // has acted again, since test mode leaves the registers as it found or shifted them
+    stop_traffic();
+    drain();
+    errors_before = partner.rx_error_count;
+    agent.ready_mode = 0;
+    link_cycles(2);
+    @(posedge link_clk);
+    #0.1;
+    phy_up = 0;
+    link_rst_n = 0;
+    note_clear();
+    phobos_scoreboard::mark_lossy();
+    scan_drive = scan_pattern[15:0];
+    scan_session = 1;
+    link_cycles(8);
+    @(posedge hclk);
+    #0.1 hresetn = 0;
+    hclk_cycles(4);
+    link_clk_running = 0;
+    hclk_running = 0;
+    #10;
+
+    // functional mode: scan_out low whatever scan_in and scan_en do
+    for (int i = 0; i < 64; i++) begin
+      scan_drive = 16'($urandom);
+      scan_en = i[0];
+      #1;
+      if (scan_out !== 16'h0000) fail($sformatf("scan_out %04h with scan_in %04h and test_mode low", scan_out, scan_drive));
+    end
+
+    // test mode with the scan clock still: each chain follows scan_in, or holds until it is shifted
+    test_mode = 1;
+    steady = '0;
+    for (int enable = 0; enable < 2; enable++) begin
+      scan_en = 1'(enable);
+      follows = '1;
+      inverts = '1;
+      steady = '1;
+      for (int i = 0; i < 64; i++) begin
+        scan_drive = 16'($urandom);
+        #1;
+        seen = scan_out;
+        if (i == 0) first_seen = seen;
+        if ($isunknown(seen)) fail($sformatf("scan_out %04h unknown in test mode", seen));
+        follows &= ~(seen ^ scan_drive);
+        inverts &= seen ^ scan_drive;
+        steady &= ~(seen ^ first_seen);
+      end
+      for (int chain = 0; chain < 16; chain++) begin
+        if (inverts[chain])
+          fail($sformatf("scan_out[%0d] shows scan_in inverted with no stage between them (scan_en %0d)", chain, enable));
+        else if (!follows[chain] && !steady[chain])
+          fail($sformatf("scan_out[%0d] neither follows scan_in nor holds with the scan clock still (scan_en %0d)", chain,
+                         enable));
+      end
+    end
+
+    // chains with stages: shift and find each one's length
+    if (steady != '0) begin
+      scan_en = 1;
+      for (int k = 0; k < SCAN_SHIFTS; k++) begin
+        scan_drive = 16'($urandom);
+        shifted_in[k] = scan_drive;
+        #(SCAN_HALF_NS - 1.0);
+        shifted_out[k] = scan_out;
+        #1.0 scan_clk = 1;
+        #(SCAN_HALF_NS) scan_clk = 0;
+      end
+      for (int chain = 0; chain < 16; chain++) begin
+        if (!steady[chain]) continue;
+        agrees = 0;
+        for (lag = 1; lag <= SCAN_LONGEST && !agrees; lag++) begin
+          agrees = 1;
+          for (int k = lag; k < SCAN_SHIFTS && agrees; k++)
+            agrees = shifted_out[k][chain] === (shifted_in[k - lag][chain] ^ lag[0]);
+        end
+        if (!agrees)
+          fail($sformatf("scan chain %0d: scan_in never reaches scan_out, inverted once per stage, within %0d shifts", chain,
+                         SCAN_LONGEST));
+        else
+          $display("INFO scan chain %0d shifts through %0d stages", chain, lag - 1);
+      end
+    end
+    $display("INFO test mode: %0d chains pass scan_in straight to scan_out, %0d have stages", 16 - $countones(steady),
+             $countones(steady));
+
+    // back to functional mode under both resets, and up again with the reset configuration
+    scan_en = 0;
+    test_mode = 0;
+    #10;
+    link_clk_running = 1;
+    hclk_running = 1;
+    link_cycles(8);
+    scan_session = 0;
+    agent.ready_mode = 1;
+    @(posedge hclk);
+    #0.1 hresetn = 1;
+    @(posedge link_clk);
+    #0.1 link_rst_n = 1;
+    link_cycles(6);
+    @(posedge link_clk);
+    #0.1 phy_up = 1;
+    wait_link_up();
+    hclk_cycles(IRQ_WAIT_HCLK);
+    reg_expect(A_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after test mode");
+    reg_expect(A_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after test mode");
+    expect_credits_idle("CREDITS after test mode");
+    traffic(1, 20, 6);
+    link_cycles(600);
+    drain();
+    if (partner.rx_error_count != errors_before)
+      fail($sformatf("test mode: the far end saw a receive error afterwards (last: %s)", partner.last_error));
+    expect_no_loss("after test mode");
   endtask
 
   // ---------------------------------------------------------------- interrupts and resets of one side
@@ -1801,6 +2106,10 @@ module phobos_ll_tb;
       pairs++;
     end
     error_behind_clear_abort(TIMEOUT, 0, same);
+
+    // a late ClearErrorAbort swept from 16 cycles before the second burst is due to 2 cycles after it
+    for (int offset = -16; offset <= 2; offset++) late_clear_abort(TIMEOUT, offset);
+    partner.gen_max_len = 9;
     partner.gen_min_len = 1;
     partner.gen_gap_min = 1;
     stop_traffic();
@@ -1899,6 +2208,98 @@ module phobos_ll_tb;
       if (monitor.down_start_cycle - last_burst < timeout - 2 || monitor.down_start_cycle - last_burst > timeout + 12)
         fail($sformatf("attempt count: link failure %0d cycles after the last burst, expected %0d",
                        monitor.down_start_cycle - last_burst, timeout));
+    end
+    wait_link_up();
+    link_cycles(40);
+  endtask
+
+  // bursts one RETRY_TIMEOUT apart, as probe_ctrl allows
+  function automatic bit apart(int distance, int timeout);
+    return distance >= timeout - 2 && distance <= timeout + 12;
+  endfunction
+
+  // The far end answers the block's first StartRetry burst late, out of protocol, so that its ClearErrorAbort reaches the
+  // block about when the second burst goes out, and the first packet behind it fails. That new entry into error abort
+  // gets RETRY_LIMIT bursts of its own wherever the ClearErrorAbort fell, even when it arrives just as a burst goes
+  // out. Every burst is lost, so the link fails after them.
+  task automatic late_clear_abort(int timeout, int offset);
+    int bursts_before;
+    int downs_before;
+    int start;
+    int first_burst;
+    int hit_cycle;
+    int count;
+    int bursts[4];
+
+    // one-flit packets from the far end, so that the first packet behind the ClearErrorAbort flits fails in the next group
+    traffic(1, 30, 4);
+    partner.gen_min_len = 1;
+    partner.gen_max_len = 1;
+    wait_quiet();
+    bursts_before = monitor.burst_cycles.size();
+    downs_before = partner.link_down_count;
+    start = int'(cycle);
+
+    // a transaction header is hit and the block's bursts never reach the far end
+    up_channel.erase_mask = 1 << K_SR;
+    up_channel.erase_count = -1;
+    down_channel.flip_mask = 1 << K_HEAD;
+    down_channel.flip_skip = 0;
+    down_channel.flip_count = 1;
+    while (monitor.burst_cycles.size() == bursts_before) begin
+      @(posedge link_clk);
+      if (int'(cycle) - start > 2000) begin
+        fail("late ClearErrorAbort: no StartRetry burst after the error");
+        return;
+      end
+    end
+    first_burst = monitor.burst_cycles[bursts_before];
+    partner.gen_enable = 0;
+
+    // the late answer, with the first packet behind its ClearErrorAbort flits hit
+    while (int'(cycle) < first_burst + timeout + offset) @(posedge link_clk);
+    down_channel.flip_mask = (1 << K_HEAD) | (1 << K_BODY) | (1 << K_TRET);
+    down_channel.flip_arm_kind = K_CEA;
+    down_channel.flip_armed = 0;
+    down_channel.flip_skip = 0;
+    down_channel.flip_count = 1;
+    partner.serve_request(monitor.last_rrp);
+    while (down_channel.flip_count != 0) begin
+      @(posedge link_clk);
+      if (int'(cycle) - first_burst > timeout + offset + 200) begin
+        fail("late ClearErrorAbort: no packet behind the ClearErrorAbort flits");
+        return;
+      end
+    end
+    hit_cycle = int'(cycle);
+    while (partner.link_down_count == downs_before) begin
+      @(posedge link_clk);
+      if (int'(cycle) - hit_cycle > 4 * timeout + 200) begin
+        fail($sformatf("late ClearErrorAbort: no link failure within %0d cycles of the second entry", 4 * timeout + 200));
+        break;
+      end
+    end
+    up_channel.erase_count = 0;
+
+    // the new entry's bursts are the last two, one RETRY_TIMEOUT apart and the failure one more after them; before them
+    // stand the first burst and, if it was due before the ClearErrorAbort arrived, the second
+    count = monitor.burst_cycles.size() - bursts_before;
+    for (int i = 0; i < 4; i++) bursts[i] = i < count ? monitor.burst_cycles[bursts_before + i] - first_burst : 0;
+    $display("INFO late ClearErrorAbort at offset %0d: %0d StartRetry bursts, at %0d, %0d, %0d and %0d cycles after the first, failure at %0d",
+             offset, count, bursts[0], bursts[1], bursts[2], bursts[3], monitor.down_start_cycle - first_burst);
+    if (count < 3 || count > 4)
+      fail($sformatf("late ClearErrorAbort at offset %0d: %0d StartRetry bursts, expected 1 or 2 and then 2 with RETRY_LIMIT = 2",
+                     offset, count));
+    else begin
+      if (!apart(bursts[count - 1] - bursts[count - 2], timeout) ||
+          !apart(monitor.down_start_cycle - first_burst - bursts[count - 1], timeout))
+        fail($sformatf("late ClearErrorAbort at offset %0d: the new entry's bursts at %0d and %0d and the failure at %0d are not one RETRY_TIMEOUT apart",
+                       offset, bursts[count - 2], bursts[count - 1], monitor.down_start_cycle - first_burst));
+      if (monitor.burst_cycles[bursts_before + count - 2] - hit_cycle > 20)
+        fail($sformatf("late ClearErrorAbort at offset %0d: first burst of the new entry late", offset));
+      if (count == 4 && !apart(bursts[1], timeout))
+        fail($sformatf("late ClearErrorAbort at offset %0d: second burst at %0d, one RETRY_TIMEOUT after the first is %0d",
+                       offset, bursts[1], timeout));
     end
     wait_link_up();
     link_cycles(40);

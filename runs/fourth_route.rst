@@ -169,7 +169,7 @@ new. With those rows the verdict is OPEN.
      - pass
    * - mutants
      - 25 of 30
-     - 25 of 30
+     - 25 of 30 in this run; 30 of 30 with the bench tests of 2745799 (CI)
 
 The remaining deck markers come from the M6-to-M9 via stacks of the grid
 (signoff/pending gives the cause and a grid that draws none of them on the

@@ -362,12 +362,13 @@ $(ECO_REPAIR_DB): $(ECO_REPAIR_DIR)/stamp
 	$(call run,$(ECO_REPAIR_DIR)/eco_shift.log,$(OPENROAD_RUN) flow/eco_shift.tcl)
 	$(call run,$(ECO_REPAIR_DIR)/eco_repair.log,$(OPENROAD_RUN) flow/eco_repair.tcl)
 
-# threshold swaps once more on the repaired block's new routing, hold swaps included
+# threshold swaps once more on the repaired block's new routing, func and shift hold
+# swaps included
 ECO_SWAP_DIR := $(FLOW_DIR)/eco_swap
 ECO_SWAP_DB := $(ECO_SWAP_DIR)/$(TOP).odb
-export ECO_SWAP_DIR ECO_SWAP_DB
-ECO_SWAP_INPUTS := $(ECO_REPAIR_DB) $(OPENROAD_COMMON) flow/extraction.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_swap.tcl $(SDC_FUNC)
-ECO_SWAP_SETTINGS := ECO_SETUP_MARGIN_PS NUM_THREADS
+export ECO_SWAP_DIR ECO_SWAP_DB ECO_SWAP_SHIFT_MARGIN_PS
+ECO_SWAP_INPUTS := $(ECO_REPAIR_DB) $(OPENROAD_COMMON) flow/extraction.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_swap.tcl $(SDC_FUNC) $(SDC_SHIFT)
+ECO_SWAP_SETTINGS := ECO_SETUP_MARGIN_PS ECO_SWAP_SHIFT_MARGIN_PS NUM_THREADS
 
 .PHONY: eco_swap
 eco_swap: $(ECO_SWAP_DB)
@@ -376,8 +377,10 @@ $(ECO_SWAP_DIR)/stamp: $(ECO_REPAIR_DB) FORCE
 	$(call stamp,$(ECO_SWAP_INPUTS),$(ECO_SWAP_SETTINGS))
 
 $(ECO_SWAP_DB): $(ECO_SWAP_DIR)/stamp
+	$(call run,$(ECO_SWAP_DIR)/eco_shift.log,ECO_SWAP_STEP=shift $(OPENROAD_RUN) flow/eco_swap.tcl)
 	$(call run,$(ECO_SWAP_DIR)/eco.log,ECO_SWAP_STEP=choose $(OPENROAD_RUN) flow/eco_swap.tcl)
 	$(call run,$(ECO_SWAP_DIR)/eco_apply.log,ECO_SWAP_STEP=apply $(OPENROAD_RUN) flow/eco_swap.tcl)
+	$(call run,$(ECO_SWAP_DIR)/eco_check.log,ECO_SWAP_STEP=check $(OPENROAD_RUN) flow/eco_swap.tcl)
 
 # fill, extraction, final views and GDS
 FINAL_DIR := $(FLOW_DIR)/final

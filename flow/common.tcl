@@ -59,8 +59,6 @@ proc read_libraries {} {
   }
 }
 
-# The kit's extraction values; M8 and M9 get the rules' resistance so that the drop
-# analysis runs at all.
 # One corner alone (ss, tt or ff), for views that must not mix corners
 proc read_corner_libraries {corner} {
   global lib_dir vt_list macros
@@ -77,6 +75,8 @@ proc read_corner_libraries {corner} {
   }
 }
 
+# The kit's extraction values; M8 and M9 get the rules' resistance so that the drop
+# analysis runs at all.
 proc set_parasitics {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1

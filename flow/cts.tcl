@@ -553,9 +553,9 @@ foreach corner {ss ff} {
 # The trunk, centre and quarter nets cross much of the die, and their wires set much of
 # the insertion (1.8 to 6.7 kohm, 45 ps edges at the quarter outputs on the fourth route).
 # Every clock net that drives only tree cells gets double spacing on M4 to M7, which
-# takes off part of its coupling. A wider wire is no remedy here: the kit's width tables
-# allow 0.024 or 0.12 um on M4 and M5, and at twice the width the router was left with
-# 300 rect-only markers on those layers.
+# takes off part of its coupling. A wider wire is no remedy here. The kit's width tables
+# on M4 and M5 allow 0.024 um and then 0.12 um and up in steps of 0.096 um, and at twice
+# the width the router was left with 300 rect-only markers on those layers.
 create_ndr -name CLOCK_TRUNK -width {M1:M9 *1} -spacing {M1:M3 *1 M4:M7 *2 M8:M9 *1}
 set trunk_nets 0
 set pending [list $root_net [$block findNet ahb_root_clk]]

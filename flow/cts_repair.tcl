@@ -1,5 +1,4 @@
-# Timing repair on the built tree, setup at the slow corner and hold at both, then
-# detailed placement
+# Timing repair on the built tree
 source flow/common.tcl
 read_stage_db $::env(CTS_TREE_DB)
 set ::clock_tree_built 1

@@ -1,14 +1,4 @@
-# Timing ECO on the routed block: threshold swaps only, on its extracted parasitics.
-# This session chooses the swaps and writes them to ECO_SWAPS; flow/eco_apply.tcl makes
-# them on the routed database.
-#
-# A swap between the L, R and SL flavours of a cell keeps its footprint and its pins, so
-# no wire changes and the routed database stays clean. The resizer takes its parasitics
-# from placement estimates, and the extraction of the routed block is read over them, so
-# that every net keeps its extracted values. A repair that adds or moves cells is not
-# done here: the detailed router, run again on a routed block with the changed nets
-# opened, rerouted every net and stopped with hundreds of thousands of markers
-# (runs/eco_second_try.rst).
+# Threshold swaps on the routed block, chosen here and made by flow/eco_apply.tcl
 source flow/common.tcl
 source flow/extraction.tcl
 read_stage_db $::env(DRT_DB)
@@ -17,9 +7,9 @@ set_flow_dont_use
 set block [ord::get_db_block]
 set report_dir $::env(ECO_DIR)
 
-# Parasitics of the routed block, over the placement estimates. The incremental global
-# route is started first: without it the router's callback crashed on the first swap
-# (grt::GlobalRouter::addDirtyNet).
+# Parasitics of the routed block, over the placement estimates, so that every net keeps
+# its extracted values. The incremental global route is started first, since without it
+# the router's callback crashed on the first swap (grt::GlobalRouter::addDirtyNet).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 estimate_parasitics -placement
@@ -35,8 +25,9 @@ foreach inst [$block getInsts] {
 }
 set connections_before [pin_nets $block]
 
-# Pin swaps would leave the wires on the old pins, so they are off with every move that
-# adds, removes or moves a cell.
+# A swap between the L, R and SL flavours keeps the footprint and pins, so no wire
+# changes. Pin swaps would leave the wires on the old pins, so they are off with every
+# move that adds, removes or moves a cell.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence vt_swap -skip_pin_swap \
   -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
 

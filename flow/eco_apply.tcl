@@ -1,6 +1,4 @@
-# Makes the ECO's threshold swaps (ECO_SWAPS, from flow/eco.tcl) on the routed database,
-# in a session with no router or timer, so that every wire stays. Stops if any net loses
-# its wires or any pin its net.
+# Threshold swaps from ECO_SWAPS on the routed database, with no router or timer loaded
 source flow/common.tcl
 read_db $::env(DRT_DB)
 set db [ord::get_db]

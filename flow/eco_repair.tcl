@@ -1,7 +1,4 @@
-# Post-route repair that adds and resizes cells, on the routed block after the threshold
-# swaps: clock offsets, slew and capacitance, setup at the slow corner, hold at both and
-# the scan shift hold misses that flow/eco_shift.tcl found, on that session's extraction.
-# Only new and resized cells are legalized, and the block is routed again from its guides.
+# Post-route repair that adds and resizes cells, then a new route of the block
 source flow/common.tcl
 read_stage_db $::env(ECO_DB)
 set_parasitics
@@ -20,12 +17,11 @@ report_checks -path_delay max -group_path_count 5 -fields {slew capacitance inpu
 report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold_paths_before.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical_before.rpt
 
-# cells, places and pins before the repair
+# cells and places before the repair
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
-set connections_before [pin_nets $block]
 
 proc arrival {pin corner} {
   set time [clock_arrival $pin link_clk $corner]
@@ -293,43 +289,17 @@ dict for {name cell} $cells_before {
 check_placement -verbose
 global_connect
 
-# nets whose pins changed or moved
-set connections_after [pin_nets $block]
-set reroute [dict create]
-dict for {pin net} $connections_before {
-  if {![dict exists $connections_after $pin] || [dict get $connections_after $pin] ne $net} {
-    dict set reroute $net 1
-    if {[dict exists $connections_after $pin]} {
-      dict set reroute [dict get $connections_after $pin] 1
-    }
-  }
-}
-dict for {pin net} $connections_after {
-  if {![dict exists $connections_before $pin]} {
-    dict set reroute $net 1
-  }
-}
+# only the edited cells may have moved
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set touched [expr {[lsearch -exact $edited $name] >= 0}]
-  if {!$touched && [lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} {
-    set touched 1
+  if {[lsearch -exact $edited $name] < 0 && [lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} {
     incr moved
-  }
-  if {$touched} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set reroute [$net getName] 1
-      }
-    }
   }
 }
 if {$moved} {
   error "ECO_REPAIR: $moved locked cells moved"
 }
-puts "ECO_REPAIR nets whose pins changed or moved: [dict size $reroute]"
 
 # Every signal wire goes and the router routes the block again from its guides. The
 # router routes every net that has guides over the wires that it finds, and with the

@@ -1,7 +1,6 @@
-# Scan shift hold on the routed block, for the repair ECO that follows. One session
-# holds one mode, so this one reads the shift SDC on the routed extraction and lists
-# every hold endpoint below the margin at either corner; flow/eco_repair.tcl pads them
-# in its func session, where the setup that the delay costs can be seen.
+# Scan shift hold endpoints on the routed block, for the repair ECO
+# One session holds one mode, so flow/eco_repair.tcl pads these endpoints in its func
+# session, where the setup that the delay costs can be seen.
 source flow/common.tcl
 source flow/extraction.tcl
 read_stage_db $::env(ECO_DB)
@@ -22,10 +21,12 @@ proc hold_slack {pin corner} {
   return [expr {[[lindex $paths 0] slack] * 1e12}]
 }
 
-set margin [expr {$::env(ECO_REPAIR_SHIFT_MARGIN_PS) * 1e-12}]
+# find_timing_paths takes the slack limit in the SDC's unit (ps). Given in seconds, the
+# limit was zero and endpoints between 0 and the margin went unpadded.
 set endpoints {}
 foreach corner {ss ff} {
-  foreach path_end [find_timing_paths -path_delay min -scenes [sta::find_scene $corner] -slack_max $margin \
+  foreach path_end [find_timing_paths -path_delay min -scenes [sta::find_scene $corner] \
+                      -slack_max $::env(ECO_REPAIR_SHIFT_MARGIN_PS) \
                       -group_path_count 100000 -endpoint_path_count 1] {
     lappend endpoints [get_full_name [[$path_end path] pin]]
   }

@@ -1,15 +1,75 @@
-# Threshold swaps once more, on the repaired block's new routing: setup swaps as in
-# flow/eco.tcl, then hold misses at FF taken up by slower flavours on their data paths
-# where setup at SS keeps its margin. ECO_SWAP_STEP is choose or apply.
+# Threshold swaps on the repaired block's new routing, with func and shift hold
+# One session holds one mode. A shift session lists the cells on shift hold paths below
+# the margin, the func session slows them where setup allows, and a shift session after
+# the swaps reports what is left (ECO_SWAP_STEP shift, choose, apply, check).
 set ::env(DRT_DB) $::env(ECO_REPAIR_DB)
 set ::env(ECO_DIR) $::env(ECO_SWAP_DIR)
 set ::env(ECO_SWAPS) $::env(ECO_SWAP_DIR)/swaps.txt
-if {$::env(ECO_SWAP_STEP) eq "apply"} {
-  set ::env(ECO_DB) $::env(ECO_SWAP_DB)
-  source flow/eco_apply.tcl
-  exit
+set shift_cells_file $::env(ECO_SWAP_DIR)/shift_cells.txt
+
+# data-path cells of the hold paths below a slack (ps) at either corner
+proc hold_path_cells {slack_max} {
+  set cells {}
+  foreach corner {ss ff} {
+    foreach path_end [find_timing_paths -path_delay min -scenes [sta::find_scene $corner] -slack_max $slack_max \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+      puts [format "%s hold %s: %.1f ps at %s" $::env(ECO_SWAP_STEP) [get_full_name [[$path_end path] pin]] \
+        [expr {[$path_end slack] * 1e12}] $corner]
+      foreach pin [[$path_end path] pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst ne "NULL" && ![sta::is_clock $pin]} {
+          lappend cells [$inst getName]
+        }
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+switch $::env(ECO_SWAP_STEP) {
+  apply {
+    set ::env(ECO_DB) $::env(ECO_SWAP_DB)
+    source flow/eco_apply.tcl
+    exit
+  }
+  shift - check {
+    # The swaps keep every wire, so the check reads the choose session's extraction.
+    source flow/common.tcl
+    source flow/extraction.tcl
+    set report_dir $::env(ECO_SWAP_DIR)
+    if {$::env(ECO_SWAP_STEP) eq "shift"} {
+      read_stage_db $::env(ECO_REPAIR_DB)
+      set_parasitics
+      extract_block $report_dir/shift.spef
+      read_constraints_on_spef $::env(SDC_SHIFT) $report_dir/shift.spef
+      set slack_max $::env(ECO_SWAP_SHIFT_MARGIN_PS)
+    } else {
+      read_stage_db $::env(ECO_SWAP_DB)
+      set_parasitics
+      read_constraints_on_spef $::env(SDC_SHIFT) $report_dir/routed.spef
+      set slack_max 0
+    }
+    report_stage ECO_SWAP_SHIFT $::env(ECO_SWAP_STEP)
+    report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/shift_hold_$::env(ECO_SWAP_STEP).rpt
+    set cells [hold_path_cells $slack_max]
+    if {$::env(ECO_SWAP_STEP) eq "shift"} {
+      set listing [open $shift_cells_file w]
+      puts $listing [join $cells \n]
+      close $listing
+      puts "ECO_SWAP_SHIFT cells on hold paths below $slack_max ps: [llength $cells]"
+    }
+    exit
+  }
 }
 source flow/eco.tcl
+
+# slower flavour of a cell, or empty for the R flavour
+proc slower_master {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base flavour]} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_[expr {$flavour eq "SL" ? "L" : "R"}]
+}
 
 # hold swaps, one data-path cell at a time, towards the R flavour
 set setup_floor [expr {$::env(ECO_SETUP_MARGIN_PS) * 1e-12}]
@@ -26,11 +86,10 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set changed 0
   foreach name [lsort -unique $cells] {
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base flavour]} continue
-    set slower [expr {$flavour eq "SL" ? "L" : "R"}]
-    replace_cell [get_cells $name] ${base}_ASAP7_75t_$slower
+    set master [[[$block findInst $name] getMaster] getName]
+    set slower [slower_master $master]
+    if {$slower eq ""} continue
+    replace_cell [get_cells $name] $slower
     if {[sta::worst_slack_scene [sta::find_scene ss] max] < $setup_floor} {
       replace_cell [get_cells $name] $master
     } else {
@@ -42,9 +101,36 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$changed} break
 }
 report_stage ECO "after hold swaps"
+
+# Cells on the shift hold paths go to the R flavour where func setup at SS allows. A
+# slower cell only adds hold slack, so the shift paths need no timing here.
+set listing [open $shift_cells_file]
+set shift_cells [split [string trim [read $listing]] \n]
+close $listing
+set shift_swaps 0
+foreach name $shift_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "$shift_cells_file: no instance $name"
+  }
+  set master [[$inst getMaster] getName]
+  while {[set slower [slower_master [[$inst getMaster] getName]]] ne ""} {
+    replace_cell [get_cells $name] $slower
+  }
+  if {[[$inst getMaster] getName] eq $master} continue
+  if {[sta::worst_slack_scene [sta::find_scene ss] max] < $setup_floor} {
+    replace_cell [get_cells $name] $master
+  } else {
+    incr shift_swaps
+  }
+}
+puts "ECO shift hold swaps: $shift_swaps of [llength $shift_cells] cells"
+report_stage ECO "after shift hold swaps"
 report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/electrical.rpt
 
 set swap_file [open $::env(ECO_SWAPS) w]
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set after [[$inst getMaster] getName]
@@ -53,7 +139,8 @@ foreach inst [$block getInsts] {
       error "ECO hold swap changed the footprint of $name"
     }
     puts $swap_file [list $name $after]
+    incr swapped
   }
 }
 close $swap_file
-puts "ECO threshold swaps with hold: [expr {$swaps + $hold_swaps}]"
+puts "ECO threshold swaps with hold: $swapped"

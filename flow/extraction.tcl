@@ -1,9 +1,7 @@
 # Extraction of the routed block. The technology LEF gives the cuts no resistance; each
 # cut layer gets the kit's resistance from setRC.tcl (kohm there, ohm in the database),
 # as sign-off's extraction sets it. On the third route this changed no timing figure by
-# 0.1 ps, so the extraction rules seem to carry the vias themselves; the 7 ps by which
-# sign-off read setup at SS worse than this flow lies on input-port paths and is not
-# explained yet.
+# 0.1 ps, so the extraction rules seem to carry the vias themselves.
 proc set_cut_resistance {} {
   set tech [ord::get_db_tech]
   set source [open $::env(PLATFORM_DIR)/setRC.tcl]

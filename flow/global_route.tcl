@@ -1,6 +1,4 @@
-# Global route on the repaired tree, then repair on the global routes' parasitics: slew
-# and capacitance, setup at the slow corner and hold at both, each followed by
-# legalization and an incremental route of the changed nets
+# Global route and repair on its parasitics
 source flow/common.tcl
 read_stage_db $::env(SHIFT_DB)
 set ::clock_tree_built 1

@@ -85,7 +85,9 @@ DRT_END_ITERATION = 64
 
 # timing ECO after routing: threshold swaps, then a repair that adds and resizes cells
 ECO_SETUP_MARGIN_PS = 5
-ECO_REPAIR_SLEW_MARGIN_PCT = 10
+# The repair ECO's new route took one 101-load net from 283 to 346 ps of slew (limit 320)
+# on the fifth route, so its repair leaves 20% of the limit.
+ECO_REPAIR_SLEW_MARGIN_PCT = 20
 ECO_REPAIR_SETUP_MARGIN_PS = 3
 ECO_REPAIR_HOLD_MARGIN_PS = 8
 ECO_REPAIR_SKEW_CELL = BUFx2_ASAP7_75t_R
@@ -93,6 +95,7 @@ ECO_REPAIR_SKEW_SPARE_PS = 30
 ECO_REPAIR_SHIFT_CELL = BUFx2_ASAP7_75t_R
 ECO_REPAIR_SHIFT_MARGIN_PS = 8
 ECO_REPAIR_SHIFT_MAX_CELLS = 8
+ECO_SWAP_SHIFT_MARGIN_PS = 5
 
 # fill and final views
 # Each Vt's rows of implant take fill of their own Vt.

@@ -1,8 +1,4 @@
-# Scan clock balance and hold repair in scan shift, with the shift SDC alone. In test
-# mode scan_clk reaches the hclk and link_clk trees through their clock muxes, and the
-# hclk tree is the shorter, so its registers launch early into the link domain. A delay
-# on the hclk mux's test input takes up the difference of the two trees' insertion;
-# the hold repair mends what remains, and the func repair at global route follows.
+# Scan clock balance and shift hold repair, with the shift SDC alone
 source flow/common.tcl
 read_stage_db $::env(CTS_DB)
 set ::clock_tree_built 1
@@ -74,8 +70,10 @@ proc worst_difference {difference} {
   return [tcl::mathfunc::max [expr {abs([dict get $difference ss])}] [expr {abs([dict get $difference ff])}]]
 }
 
-# Delay cells go one at a time onto the mux's test input, each beside the mux, for as
-# long as the worse corner's difference shrinks.
+# In test mode scan_clk reaches the hclk tree, the shorter one, ahead of the link_clk
+# tree, so hclk registers launch early into the link domain. Delay cells go one at a
+# time onto the hclk mux's test input, each beside the mux, for as long as the worse
+# corner's difference shrinks.
 set difference [tree_difference]
 lassign [$hclk_mux getLocation] mux_x mux_y
 set balance_cells {}

@@ -482,14 +482,15 @@ offset-doc: $(FINAL_ODB)
 	  --out doc/clock_offsets.rst
 
 # Full build and sign-off: every result from a clean checkout to GDS, then the sign-off
-# command and the project's own checks. It takes over an hour and runs outside CI; each
-# step runs even if an earlier one fails, and the target fails if any of them did.
+# command and the project's own checks. It takes about four hours at 8 threads and runs
+# outside CI. Each step runs even if an earlier one fails, and the target fails if any of
+# them did. SIGNOFF_FLAGS passes --record or --release to the sign-off run.
 .PHONY: signoff
 signoff: final
 	@status=0; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-handoff || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/full -j $(NUM_THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/full -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-clocks CLOCK_CHECK_DB=$(FINAL_ODB) CLOCK_CHECK_SPEF_ss=$(FINAL_SPEF) CLOCK_CHECK_SPEF_ff=$(FINAL_SPEF) || status=1; \
 	$(MAKE) check-cells CELLS_CHECK_DB=$(FINAL_ODB) || status=1; \
 	$(MAKE) check-scan SCAN_CHECK_DB=$(FINAL_ODB) || status=1; \

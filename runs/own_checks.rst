@@ -4,6 +4,12 @@ Own checks seen to fail
 Each check that the project writes was run once on a bad input and failed,
 as below. The inputs were made in build folders and are not kept.
 
+A check deep inside a long script ran in a cut-down copy of the script, which
+kept the set-up that the check needs and the check's own lines unchanged. Where
+no input from outside a session can reach a check, lines added to a copy of the
+script made the bad input inside the session, and the row says so. No copy ran
+the detailed router.
+
 .. list-table::
    :header-rows: 1
 
@@ -51,13 +57,16 @@ as below. The inputs were made in build folders and are not kept.
      - "ECO resized place9359 ... which changes its pins", before the script reverted such cells
    * - flow/eco.tcl (then): every routed net keeps its wires
      - swaps made with the incremental global route started, on the third route
-     - "ECO left 53 nets without wires"; the same check now stands in flow/eco_apply.tcl, whose own copy has not yet been seen to fail
+     - "ECO left 53 nets without wires"; the same check now stands in flow/eco_apply.tcl, whose own copy failed as the next row says
+   * - flow/eco_apply.tcl: every routed net keeps its wires
+     - the fifth route's routed database and its 37 ECO swaps, in a copy of the script with one added line in the swap loop that destroyed the wires of the first swapped cell's output net (net11567)
+     - "ECO left 1 nets without wires"
    * - flow/eco_apply.tcl: a swap must fit the cell's footprint
      - a swap list naming INVx2_ASAP7_75t_SL for an INVx1_ASAP7_75t_R
      - "... _76303_ is INVx1_ASAP7_75t_R, which INVx2_ASAP7_75t_SL does not fit"
    * - flow/eco.tcl and flow/eco_apply.tcl: every pin keeps its net
-     - not yet seen to fail: the pin swap that moved a net on the third route came before this check existed
-     - open
+     - the fifth route's routed database with the nets on the A and B pins of one XNOR2 (_43813_) exchanged, as a pin swap does. Added lines made the exchange in a cut-down copy of flow/eco.tcl (the database, the nets before and the check) and in a copy of flow/eco_apply.tcl (in the swap loop, with the route's 37 ECO swaps)
+     - "ECO moved pin _43813_/A off net net10644" and "ECO changed the nets on some pins"
    * - scripts/check_lef.py (hand-off LEF against GDS and database)
      - seven altered copies of the LEF made by its --self-test (a pin moved 0.048 um, renamed, on another layer, an obstruction layer left out, a whole-block obstruction over M5 pins, an unparsed line, another SIZE)
      - each copy fails; the first real run also failed on metal uncovered beside pins, which set the openings to one minimum spacing
@@ -71,8 +80,8 @@ as below. The inputs were made in build folders and are not kept.
      - the committed offset table, whose path column names no register; a paths file with a group missing
      - fails on both
    * - flow/eco_repair.tcl: no locked cell moves in the legalization
-     - not yet seen to fail
-     - open
+     - the fifth route's ECO database in a cut-down copy (the cells before the repair, then the locking, legalization and check). After the locking, added lines gave place11568 the wider BUFx12f and left it unlocked. A macro left PLACED and off its grid would not make it fail, since the legalization leaves macros in place, so no database alone reaches this check
+     - the legalization moved place11568 by 3.5 um, then "ECO_REPAIR: 1 locked cells moved"
    * - read_sequential_liberty (flow/common.tcl): each sequential library has the clock gate condition to take out
      - the RVT FF library with the condition already removed
      - "no clock gate condition in the RVT FF sequential library"
@@ -80,11 +89,17 @@ as below. The inputs were made in build folders and are not kept.
      - a kit view without the condition, and the two altered SDCs
      - fails on each
    * - flow/handoff_view.tcl: every arc annotated, and the plain and annotated views alike but for their values
-     - not yet seen to fail
-     - open
-   * - flow/eco_repair.tcl: the shift hold table's header, and a delay cell to take out where setup falls below its margin
-     - not yet seen to fail
-     - open
+     - the fifth route's final database, SPEF and hand-off SDC at SS, with flow/handoff_view.tcl unchanged. It ran in a scratch folder whose flow/handoff_view_delays.tcl was a copy with added lines. In one run they left the IOPATH A Y of _41524_ out of the delay table. In the other they turned the first hold_rising arc of the plain view, which waits in TMPDIR while the delays are written, into hold_falling. Both views are the session's own files, so only an altered view reaches the second check
+     - 241,621 of 241,622 cell arcs annotated, then "not every one of the cell arcs is annotated"; "the two views part at: timing_type : hold_falling;"
+   * - flow/eco_repair.tcl: the shift hold table's header
+     - the fifth route's shift hold table with its SS and FF columns named the other way round, and the same table without its header line, in a copy cut down to the check
+     - "... shift_hold.csv: unexpected header endpoint,slack_ff_ps,slack_ss_ps" and "... unexpected header cfg_retry_timeout[13]/D,36.7,-0.0"
+   * - flow/eco_repair.tcl: a delay cell taken out where setup falls below its margin
+     - the fifth route's ECO database, extraction and shift hold table in a cut-down copy (the set-up, the shift hold padding and the legalization, with no repair and no route). At ECO_REPAIR_SETUP_MARGIN_PS = 500 no endpoint fell below the margin, since the six endpoints' setup slack at SS is 706 to 768 ps under the 888.8 ps bounds of the clock crossings. The run at 1000 reached the removal
+     - open: the run stopped on "no cell holdshift0 to take out". insert_buffer adds a number to the name that it is given (the fifth route's database has holdshift022730 to holdshift822738), so the script does not find the cell to take out, and the removal has not been seen to work
    * - flow/eco_swap.tcl: a hold swap keeps the footprint
-     - not yet seen to fail
-     - open
+     - the fifth route's repair database in a cut-down copy (the settings, the cells before and the swap list with its check). Added lines gave holdshift122731 the L flavour and holdshift022730 the next size, BUFx3_ASAP7_75t_R
+     - "ECO hold swap changed the footprint of holdshift022730"
+   * - flow/eco_swap.tcl: the choose step's shift cell list names only cells of the database
+     - ECO_SWAP_STEP=choose with the script unchanged, on the fifth route's repair database, with a shift cell list whose second name is written as a timing report prints it, ``cfg_retry_timeout[4]``, where the database has ``cfg_retry_timeout\[4\]``
+     - after the swaps and hold rounds, "... shift_cells.txt: no instance cfg_retry_timeout[4]"

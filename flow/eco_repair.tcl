@@ -213,6 +213,20 @@ proc shift_load_pin {endpoint} {
   return "[string map {\\ {}} [[$driver getInst] getName]]/A"
 }
 
+# insert_buffer appends a number to the name that it is given, so the new cell is found
+# as the driver of the pin that it was put before.
+proc pin_driver_cell {pin name} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "no single driver of $pin after inserting $name"
+  }
+  set cell [get_cells -of_objects $driver]
+  if {![string match $name* [get_full_name $cell]]} {
+    error "$pin is driven by [get_full_name $cell], not by the new $name"
+  }
+  return $cell
+}
+
 set table [open $report_dir/shift_hold.csv]
 gets $table header
 if {$header ne "endpoint,slack_ss_ps,slack_ff_ps"} {
@@ -232,13 +246,10 @@ while {[gets $table line] >= 0} {
     set name holdshift$pad_cells
     insert_buffer -buffer_cell $::env(ECO_REPAIR_SHIFT_CELL) -load_pins [get_pins $load_pin] \
       -buffer_name $name -net_name ${name}_net
+    set cell [pin_driver_cell $load_pin $name]
     incr pad_cells
     incr cells
     if {[worst_slack_at $endpoint max ss] < $setup_floor} {
-      set cell [get_cells -quiet $name]
-      if {[llength $cell] != 1} {
-        error "no cell $name to take out"
-      }
       remove_buffers $cell
       incr pad_cells -1
       incr cells -1

@@ -95,8 +95,8 @@ the detailed router.
      - the fifth route's shift hold table with its SS and FF columns named the other way round, and the same table without its header line, in a copy cut down to the check
      - "... shift_hold.csv: unexpected header endpoint,slack_ff_ps,slack_ss_ps" and "... unexpected header cfg_retry_timeout[13]/D,36.7,-0.0"
    * - flow/eco_repair.tcl: a delay cell taken out where setup falls below its margin
-     - the fifth route's ECO database, extraction and shift hold table in a cut-down copy (the set-up, the shift hold padding and the legalization, with no repair and no route). At ECO_REPAIR_SETUP_MARGIN_PS = 500 no endpoint fell below the margin, since the six endpoints' setup slack at SS is 706 to 768 ps under the 888.8 ps bounds of the clock crossings. The run at 1000 reached the removal
-     - open: the run stopped on "no cell holdshift0 to take out". insert_buffer adds a number to the name that it is given (the fifth route's database has holdshift022730 to holdshift822738), so the script does not find the cell to take out, and the removal has not been seen to work
+     - the fifth route's ECO database, extraction and shift hold table in a cut-down copy (the set-up, the shift hold padding and the legalization, with no repair and no route). At ECO_REPAIR_SETUP_MARGIN_PS = 1000 the run stopped on "no cell holdshift0 to take out": insert_buffer appends a number to the name that it is given (holdshift022730 on the fifth route), so the script looked for a cell that does not exist. The script now takes the new cell as the driver of the padded pin. Run again with the 38 endpoints below 8 ps that the corrected shift session lists, at a margin of 760 ps
+     - every one of the 38 cells was taken out again, "endpoints left short: 38", and setup at SS read 5.1 ps as before the padding
    * - flow/eco_swap.tcl: a hold swap keeps the footprint
      - the fifth route's repair database in a cut-down copy (the settings, the cells before and the swap list with its check). Added lines gave holdshift122731 the L flavour and holdshift022730 the next size, BUFx3_ASAP7_75t_R
      - "ECO hold swap changed the footprint of holdshift022730"

@@ -203,15 +203,24 @@ module phobos_ll_tb;
   bit  link_first_cycle;
   bit  link_reset_applied = 0;
 
-  always @(posedge link_clk) begin
-    cycle <= cycle + 1;
-    if (!link_rst_n) begin
-      low_seen <= low_seen + 1;
-      high_seen <= 0;
-    end else begin
-      if (low_seen != 0) last_low <= low_seen;
+  // Test mode may shift every register, the reset synchronizer's included, so entering it forgets the edges counted
+  // so far; the window starts again at the first edge after test mode that samples link_rst_n low.
+  always @(posedge link_clk or posedge test_mode) begin
+    if (test_mode) begin
       low_seen <= 0;
-      if (high_seen < 1000) high_seen <= high_seen + 1;
+      last_low <= 0;
+      link_reset_applied <= 0;
+    end else begin
+      cycle <= cycle + 1;
+      if (!link_rst_n) begin
+        low_seen <= low_seen + 1;
+        high_seen <= 0;
+      end else begin
+        if (low_seen != 0) last_low <= low_seen;
+        low_seen <= 0;
+        if (high_seen < 1000) high_seen <= high_seen + 1;
+      end
+      if (low_seen >= 4) link_reset_applied <= 1;
     end
   end
 
@@ -253,7 +262,6 @@ module phobos_ll_tb;
 
   // outputs that must be settled once the link domain has been reset
   always @(posedge link_clk) begin
-    if (low_seen >= 4) link_reset_applied <= 1;
     if (link_reset_applied && !link_in_reset) begin
       if ($isunknown({phy_tx_data, tl_rx_data, tl_rx_valid, tl_rx_sop, tl_rx_eop, tl_tx_ready}))
         fail("link output unknown after reset");

@@ -313,6 +313,10 @@ offered at tl_tx before the link is up is not taken. The path from the
 link_rst_n pin to the first synchronizer stage is bounded to one link_clk
 period.
 
+Scan shifts the reset synchronizers with every other register, so both
+resets are applied again after test_mode falls, and the link outputs carry
+shifted data until the fourth link_clk edge that samples link_rst_n low.
+
 Test
 ----
 
@@ -335,9 +339,8 @@ Test
 The chain lengths are those of the fifth route. Each
 scan flop drives the chain from QN, so each flop inverts, and with odd
 lengths a vector comes out of every chain inverted. In shift mode every port
-is timed against scan_clk, 10 ns, with 4.0 ns outside in and out. Shift-mode
-hold misses by 0.35 ps at FF on one endpoint on the fifth route
-(signoff/pending).
+is timed against scan_clk, 10 ns, with 4.0 ns outside in and out. On the
+fifth route shift-mode hold missed by 0.35 ps at FF on one endpoint.
 
 Supplies
 --------

@@ -464,6 +464,12 @@ do, tl_tx_ready is low, tl_rx_valid is zero, phy_tx_data is zero and the link
 is down. A transfer offered at tl_tx in the first cycle after reset is
 not taken, because the link is down until initialization completes.
 
+Test mode shifts every register, the reset synchronizers included. After
+test_mode falls, both resets must be applied again as at power-up. The
+link domain's edges are counted from the first link_clk edge after test mode
+that samples link_rst_n low, and until edge 4 the outputs may carry shifted
+data.
+
 hresetn resets the hclk domain. It is deasserted synchronously to hclk and
 must be held low for at least 2 hclk cycles. An AHB transfer whose address
 phase is in the first cycle after hresetn rises is taken and completed

@@ -188,9 +188,10 @@ arrival left the macro branches relatively late, and the repair ECO's sizes
 brought the input buffer within 14.6 ps at SS but not within the 10 ps that
 we aim at.
 
-One shift endpoint (cfg_retry_timeout[12]) missed by 0.35 ps at FF. It was
-above the pad margin when the shift session ran and lost it in the new route
-and the second threshold-swap pass, which checks func timing only.
+One shift endpoint (cfg_retry_timeout[12]) missed by 0.35 ps at FF. The
+shift session had it at +1.0 ps, below the 8 ps margin, but listed only
+endpoints below 0 ps (see After this build), so it was never padded, and
+the new route took the rest.
 
 The slew misses are the 101 loads of one buffer (place12127,
 BUFx10_ASAP7_75t_L). The repair ECO repaired 14 slew violations on its own
@@ -199,8 +200,8 @@ after that route before sign-off.
 
 The gate-level powerup test fails with every initial state right after the
 bench's test-mode branch, which shifts all 16 chains and runs only on
-netlists. This is the first gate-level run of that branch. Its cause is not
-traced yet.
+netlists. This is the first gate-level run of that branch. The cause was
+found after the build (see After this build).
 
 Sign-off's summary line::
 
@@ -208,12 +209,45 @@ Sign-off's summary line::
 
 The drc group failed only on the pending row of the old deck markers, which
 nothing matched any more, and the slack group also on the pending row of the
-shift output hold; both rows are gone. The other failures are listed in
-signoff/pending.
+shift output hold. Both rows are gone.
 
 Not done on this build: sign-off was not repeated with --release. The
 offset document was generated after the sign-off run, and its first try
 stopped on the table's path column, whose tl_rx_data_reg* matched no cell
 (the flat names put the index before _reg). The column now reads
-tl_rx_data*_reg; the table is a clock-tree input, so a make on this build
+tl_rx_data*_reg. The table is a clock-tree input, so a make on this build
 folder would run the flow again from the clock tree.
+
+After this build
+----------------
+
+These ran on this build's databases after sign-off, each in a scratch
+folder.
+
+* The shift session gave find_timing_paths its margin in seconds, where the
+  command takes the SDC's unit (ps), so it listed only endpoints below 0 ps.
+  The six endpoints "below 8 ps" above were the six below 0 ps. Corrected,
+  it lists 38 endpoints below 8 ps on the ECO database, among them
+  cfg_retry_timeout[12] at +1.0 ps. The same holds for the counts in The
+  shift pad in the repair ECO.
+* flow/eco_swap.tcl now has a shift session before the swaps, which lists
+  the cells on shift hold paths below 5 ps, and slows those cells towards
+  the R flavour where func setup at SS keeps its margin. A shift session
+  after the swaps reports what is left. On the repaired database it made
+  56 swaps (30 of them on 62 shift path cells). Shift hold at FF went from
+  -0.4 ps to +5.1 ps, and func setup at SS stayed at +5.0 ps.
+* At a 20% slew margin the repair ECO's repair takes 32 nets on the ECO
+  database before its new route (14 at 10%), net12126 among them at 283 ps.
+  In the flow's extraction the new route had taken that net to 346 ps
+  (sign-off read 330.1 ps). Slew after a new route at 20% is measured only
+  by the next full build.
+* The pad removal in the repair ECO looked up its cell by the name it gave
+  insert_buffer, which appends a number, and stopped the session when it
+  was first reached. It now takes the new cell as the driver of the padded
+  pin. At a 760 ps setup margin it took out all 38 pads again.
+* The gate-level powerup failure is the bench's. Test mode shifts the reset
+  synchronizer's flops too, so after test mode the link reset needs its
+  four edges again, and phy_tx_data held shifted data at the first edge.
+  The bench counted the edges from before test mode. Its window now
+  restarts when test mode is entered, and the test passes on this build's
+  netlist from every initial state. The interface now states the rule.

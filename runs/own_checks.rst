@@ -1,8 +1,7 @@
 Own checks seen to fail
 =======================
 
-Each check that the project writes was run once on a bad input and failed,
-as below. The inputs were made in build folders and are not kept.
+Each check below was run once on a bad input and failed. The inputs were made in build folders and are not kept.
 
 A check deep inside a long script ran in a cut-down copy of the script, which
 kept the set-up that the check needs and the check's own lines unchanged. Where
@@ -94,12 +93,18 @@ the detailed router.
    * - flow/eco_repair.tcl: the shift hold table's header
      - the fifth route's shift hold table with its SS and FF columns named the other way round, and the same table without its header line, in a copy cut down to the check
      - "... shift_hold.csv: unexpected header endpoint,slack_ff_ps,slack_ss_ps" and "... unexpected header cfg_retry_timeout[13]/D,36.7,-0.0"
-   * - flow/eco_repair.tcl: a delay cell taken out where setup falls below its margin
-     - the fifth route's ECO database, extraction and shift hold table in a cut-down copy (the set-up, the shift hold padding and the legalization, with no repair and no route). At ECO_REPAIR_SETUP_MARGIN_PS = 1000 the run stopped on "no cell holdshift0 to take out": insert_buffer appends a number to the name that it is given (holdshift022730 on the fifth route), so the script looked for a cell that does not exist. The script now takes the new cell as the driver of the padded pin. Run again with the 38 endpoints below 8 ps that the corrected shift session lists, at a margin of 760 ps
-     - every one of the 38 cells was taken out again, "endpoints left short: 38", and setup at SS read 5.1 ps as before the padding
+   * - flow/eco_repair.tcl: the cell found as the driver of a padded pin is the new pad
+     - not yet seen to fail
+     - open
    * - flow/eco_swap.tcl: a hold swap keeps the footprint
      - the fifth route's repair database in a cut-down copy (the settings, the cells before and the swap list with its check). Added lines gave holdshift122731 the L flavour and holdshift022730 the next size, BUFx3_ASAP7_75t_R
      - "ECO hold swap changed the footprint of holdshift022730"
    * - flow/eco_swap.tcl: the choose step's shift cell list names only cells of the database
      - ECO_SWAP_STEP=choose with the script unchanged, on the fifth route's repair database, with a shift cell list whose second name is written as a timing report prints it, ``cfg_retry_timeout[4]``, where the database has ``cfg_retry_timeout\[4\]``
      - after the swaps and hold rounds, "... shift_cells.txt: no instance cfg_retry_timeout[4]"
+
+The shift pad removal in flow/eco_repair.tcl first stopped its session on
+"no cell holdshift0 to take out", since insert_buffer appends a number to the
+name that it is given. It now takes the new cell as the driver of the padded
+pin. Run on the fifth route's ECO database at a 760 ps setup margin, it took
+out all 38 pads, and setup at SS read 5.1 ps as before.

@@ -127,6 +127,11 @@ test or run that covers it. Bench runs are named by their plusargs
      - The link clears with a packet open at tl_tx. The block sent the rest of the packet with no header and replayed the fragment forever. Found by the testbench.
      - The rest of a packet open at a clear is taken and dropped up to the next start mark.
      - Bench run test=overflow.
+   * - B3
+     - medium
+     - Test mode shifts the reset synchronizers with every other register, so after test mode the link outputs carry shifted data until the link reset has had its four edges again. The bench counted the edges from before test mode and failed the gate-level powerup test at the first edge after it, and the interface did not state the rule. Found by the fifth route's gate-level run.
+     - The interface and the integration notes state that both resets are applied again after test mode and that the link outputs may carry shifted data until edge 4. The bench restarts its reset window when test mode is entered.
+     - Gate-level test=powerup on the final netlist, from every initial state.
    * - P1
      - high
      - Scan shift: test_mode sends scan_clk into the hclk and link_clk trees through their own muxes, so the hclk side of each crossing is clocked about 70 ps before the link side. A value from cfg_ack_q, cfg_shadow_q or an ahb_hrdata register races through to the link-domain register in the same shift edge (-67.6 ps on the second route). Found by the first full sign-off run.

@@ -144,7 +144,7 @@ test or run that covers it. Bench runs are named by their plusargs
      - Sign-off's parasitics check, and read_spef_checked in flow/final.tcl and the hand-off views, seen to stop on the second route's SPEF.
    * - P3
      - medium
-     - The retry macros' clock is scheduled 80 ps early, so their write data has 80 ps less; a single OAI21x1 drove the wire to a macro pin with a 408 ps slew and missed setup at SS by 57.2 ps, with no repair after the tree. Found by the second route.
+     - The retry macros' clock is scheduled 80 ps early, so their write data has 80 ps less. A single OAI21x1 drove the wire to a macro pin with a 408 ps slew and missed setup at SS by 57.2 ps, with no repair after the tree. Found by the second route.
      - Repair on the global routes' parasitics, and a threshold-swap ECO on the routed database.
      - Sign-off's slack and electrical checks. Setup at SS passed at +5.0 ps on the fourth route.
    * - P4

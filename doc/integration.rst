@@ -254,7 +254,7 @@ block with the delays of a session that has the ports' drivers, derated as
 the SDC says, and takes the inputs' setup and hold arcs from a view written
 on them. The views still carry no driving cell. On the fourth route's
 database hold at tl_rx_ready read 5.4 ps better at SS than the flat netlist,
-without a traced cause; on the fifth route every input lies within 5 ps.
+without a traced cause. On the fifth route every input lies within 5 ps.
 
 An output arc holds only the late clock-to-output delay, which a hold check
 then uses, so the views read hold at the outputs 13 to 55 ps better than it

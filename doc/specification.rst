@@ -245,8 +245,8 @@ Scheduled offsets
 ~~~~~~~~~~~~~~~~~
 
 A scheduled offset is the planned clock arrival of a sink group minus the mean
-arrival of the unscheduled link_clk registers. The first plan clocks the 12
-macros early by 60 to 100 ps at SS, which helps the read paths and meets the
+arrival of the unscheduled link_clk registers. The table clocks all 12 macros
+80 ps early at SS and 50 ps at FF, which helps the read paths and meets the
 macros' 50 ps input hold at FF with few buffers. Loop registers get offsets
 only where a placed report shows a neighbour stage with slack to lend. Every
 offset is at most 120 ps either way, and port registers get none. Port

@@ -2,7 +2,8 @@ Fifth route: shift-mode timing in the flow, the new grid and the spaced clock tr
 =====================================================================================
 
 A full build from a clean clone with an empty build folder, at 8 threads, by
-make signoff. It was started at e15221c (20:44 UTC), stopped twice and
+make final, then the hand-off, sign-off and checks by hand with make
+signoff's commands. It was started at e15221c (20:44 UTC), stopped twice and
 restarted each time on the same build folder, so that only the stages after
 the change ran again:
 

@@ -56,7 +56,7 @@ test or run that covers it. Bench runs are named by their plusargs
      - medium
      - An RVT tree through the mux and two gate levels reaches a flop at 376 ps at SS against 350 ps.
      - The link_clk tree is LVT with a stage budget of about 330 ps.
-     - scripts/check_clocks.py after CTS and on the routed design. The first tree reached 450 ps at SS; the rebuilt LVT tree of the second route reached 338.5 ps routed. Open: 355.3 ps at SS on the fourth route (signoff/pending).
+     - scripts/check_clocks.py after CTS and on the routed design. The first tree reached 450 ps at SS; the rebuilt LVT tree of the second route reached 338.5 ps routed, and with spaced upper nets the sixth route reaches 308.8 ps.
    * - R9
      - low
      - The pins of fakeregfile_64x64 are all on one edge, so only two of four input-buffer columns can face any one channel.
@@ -136,7 +136,7 @@ test or run that covers it. Bench runs are named by their plusargs
      - high
      - Scan shift: test_mode sends scan_clk into the hclk and link_clk trees through their own muxes, so the hclk side of each crossing is clocked about 70 ps before the link side. A value from cfg_ack_q, cfg_shadow_q or an ahb_hrdata register races through to the link-domain register in the same shift edge (-67.6 ps on the second route). Found by the first full sign-off run.
      - A hold repair with the shift SDC alone after the tree (flow/shift_hold.tcl).
-     - Sign-off's slack check in mode shift. Open: -40.8 ps at FF on the fourth route. Rows P4 and P6 carry the later fixes.
+     - Sign-off's slack check in mode shift: met with +5.2 ps at FF on the sixth route. Rows P4 and P6 carry the later fixes.
    * - P2
      - high
      - A register that drives an output port carried the port bit's own name, so the extracted parasitics' nodes of the port net read as pins of the register: 1,063 nets lost their parasitics and power and IR could not run. Found by the first full sign-off run.
@@ -146,7 +146,7 @@ test or run that covers it. Bench runs are named by their plusargs
      - medium
      - The retry macros' clock is scheduled 80 ps early, so their write data has 80 ps less. A single OAI21x1 drove the wire to a macro pin with a 408 ps slew and missed setup at SS by 57.2 ps, with no repair after the tree. Found by the second route.
      - Repair on the global routes' parasitics, and a threshold-swap ECO on the routed database.
-     - Sign-off's slack and electrical checks. Setup at SS passed at +5.0 ps on the fourth route.
+     - Sign-off's slack and electrical checks. Setup at SS passed at +5.0 ps on the fourth and sixth routes.
    * - P4
      - high
      - In scan shift, scan_clk reaches the hclk tree through its clock mux about 50 to 70 ps before the link_clk tree, so the CTRL shadow (u_ahb_regs.cfg_shadow_q) launches early into cfg_retry_timeout in a capture cycle. These are live D-pin paths and take no exception. Sign-off found -47.4 ps of shift-mode hold at FF on the third route.
@@ -160,5 +160,5 @@ test or run that covers it. Bench runs are named by their plusargs
    * - P6
      - high
      - The kit's clock gate cells carry a when condition on ENA and SE on their clock-to-output arcs. With scan_en held at 1, OpenSTA in the flow passed no clock edge through a gate, so every register behind one went untimed in shift mode. The flow read shift hold at FF as -19.6 ps on the fourth route's final database where sign-off, which times the arcs without the condition, read -40.8 ps (cfg_shadow_q to cfg_retry_timeout). Found by comparing the two on that database.
-     - Every flow session reads the sequential libraries without that condition. A session after routing (flow/eco_shift.tcl) lists the shift hold misses on the routed extraction, and the repair ECO pads them before the block is routed again.
-     - The flow's shift timing on the fourth route's final database with the condition removed: -40.8 ps, equal to sign-off's. Sign-off's slack check in shift mode at SS, TT and FF on the next full build.
+     - Every flow session reads the sequential libraries without that condition. A session after routing (flow/eco_shift.tcl) lists the shift hold endpoints below 8 ps on the routed extraction, the repair ECO pads them before the block is routed again, and the last threshold-swap stage slows cells on shift hold paths below 5 ps and times shift hold after its swaps.
+     - The flow's shift timing on the fourth route's final database with the condition removed: -40.8 ps, equal to sign-off's. Sign-off's slack check in shift mode at SS, TT and FF: -0.35 ps at FF on the fifth route, where the shift session's margin was read in the wrong unit, and +5.2 ps on the sixth.

@@ -5,9 +5,8 @@ Phobos-LL is delivered as one flat hard macro of 205.2 by 146.88 um. The base
 die places four copies, one per link, and a host controller places one per
 link.
 
-Figures come from the fifth route (runs/fifth_route.rst, flow at 5b7bc31)
-and its hand-off set. That build is not signed off (README, Status), so every
-figure here is to be replaced by the signed-off build's.
+Figures come from the sixth route (runs/sixth_route.rst, built at c3bdd41),
+the signed-off release 1.0 build, and its hand-off set.
 
 Link parameters
 ---------------
@@ -38,7 +37,7 @@ Pins
 ----
 
 Signal pins sit on the die edge, 0.2 um deep, on two layers per edge. The
-map below is read from the hand-off LEF of the fifth route, and
+map below is read from the hand-off LEF of the sixth route, and
 scripts/check_lef.py holds it to the GDS and the database.
 
 .. list-table::
@@ -102,30 +101,30 @@ scan_clk is used only with test_mode high, when both clock muxes select it.
      - FF
      - run
    * - link_clk insertion, latest unscheduled sink (limit 350 ps at SS)
-     - 309.0 ps
+     - 308.8 ps
      - not measured
      - not measured
-     - fifth route
+     - sixth route
    * - link_clk mean arrival over its registers
-     - 289.5 ps
+     - 289.7 ps
      - not measured
-     - 188.5 ps
-     - fifth route
+     - 188.7 ps
+     - sixth route
    * - link_clk arrival at the reference register, early / late
-     - 260.8 / 307.6 ps
-     - 204.0 / 239.7 ps
-     - 171.5 / 201.3 ps
-     - fifth route hand-off
+     - 261.1 / 307.8 ps
+     - 204.2 / 239.8 ps
+     - 171.8 / 201.4 ps
+     - sixth route hand-off
    * - hclk arrival at the reference register, early / late
-     - 111.4 / 133.1 ps
-     - 82.8 / 98.4 ps
-     - 66.7 / 78.8 ps
-     - fifth route hand-off
+     - 111.8 / 133.6 ps
+     - 83.2 / 98.9 ps
+     - 67.1 / 79.3 ps
+     - sixth route hand-off
    * - link_clk skew apart from offsets (limit 80 ps)
-     - 46.1 ps
+     - 46.2 ps
      - not measured
-     - 27.8 ps
-     - fifth route
+     - 28.1 ps
+     - sixth route
 
 Arrivals are measured from the block's clock pin, without the top's driver.
 The clock figures come from scripts/check_clocks.py at SS and FF, which bound
@@ -135,7 +134,7 @@ The base die distributes link_clk on a spine with 350 ps of insertion at SS,
 and the block's tree was built to the same figure. What matters at the
 ports is the block's mean arrival, since the port budgets count from it. If
 the base die feeds the block's link_clk pin from the root of its spine, the
-block's registers see an edge about 60 ps (350 less 289.5) before the base
+block's registers see an edge about 60 ps (350 less 289.7) before the base
 die's registers at SS. An input path from a base-die register then loses
 that much of its budget, an output path gains it, and hold goes the other
 way. We suggest feeding the block's pin about that far down the spine, or
@@ -163,18 +162,18 @@ register.
    * - phy_rx_*, phy_tx_*
      - link_clk
      - 315 ps
-     - in 182.4 ps, out 291.4 ps
-     - in 20.1 ps, out 27.0 ps
+     - in 184.1 ps, out 293.2 ps
+     - in 20.1 ps, out 26.8 ps
    * - tl_rx_*, tl_tx_*
      - link_clk
      - 445 ps
-     - in 5.2 ps, out 117.6 ps
-     - in 10.2 ps, out 48.5 ps
+     - in 5.5 ps, out 116.3 ps
+     - in 17.8 ps, out 48.5 ps
    * - ahb_*, hresetn
      - hclk
      - 1,000 ps
-     - in 338.0 ps, out 794.9 ps
-     - in 26.7 ps, out 39.3 ps
+     - in 344.2 ps, out 792.6 ps
+     - in 26.9 ps, out 38.8 ps
    * - scan_in[14:0], scan_out[14:0], scan_clk
      - link_clk
      - 355 ps (40% of the period), idle in this mode
@@ -186,10 +185,10 @@ register.
      - not compared
      - not compared
 
-The slacks come from the fifth route in a plain OpenSTA session with the
-final netlist, its SPEF and the hand-off SDC (scripts/port_slacks.tcl, as
-make check-handoff runs it). The tightest input is tl_rx_ready, at 5.2 ps
-of setup at SS.
+The slacks come from the sixth route in a plain OpenSTA session with the
+final netlist, its SPEF and the hand-off SDC, as make check-handoff runs it.
+The tightest inputs are the transaction-layer inputs, at 5.5 ps of setup at
+SS.
 
 At the top, a port's budget starts at the block's link_clk or hclk pin plus
 the reference register's arrival behind it, the late arrival for setup and
@@ -205,15 +204,15 @@ phobos_ll_<corner>_clocks.csv:
      - TT early / late
      - FF early / late
    * - link_clk
-     - tl_rx_data[81]_reg/CLK
-     - 260.8 / 307.6 ps
-     - 204.0 / 239.7 ps
-     - 171.5 / 201.3 ps
+     - tl_rx_data[314]_reg/CLK
+     - 261.1 / 307.8 ps
+     - 204.2 / 239.8 ps
+     - 171.8 / 201.4 ps
    * - hclk
      - u_ahb_regs.copy_rx_errors_q[12]/CLK
-     - 111.4 / 133.1 ps
-     - 82.8 / 98.4 ps
-     - 66.7 / 78.8 ps
+     - 111.8 / 133.6 ps
+     - 83.2 / 98.9 ps
+     - 67.1 / 79.3 ps
 
 With the Liberty view at the top, an input's delay is its budget plus that
 arrival, and an output's delay is its budget less it, each taken against the
@@ -222,7 +221,7 @@ u_block/link_clk). scripts/check_views.py builds such a top and compares its
 port slack with the flat netlist.
 
 The views are not as exact as the flat netlist at the outputs. On the
-fifth route the views' port slack differs from the flat netlist's by more
+sixth route the views' port slack differs from the flat netlist's by more
 than the 5 ps we wanted at the outputs, in the same direction on every port
 of a group, and by at most 4.2 ps at the inputs:
 
@@ -236,14 +235,14 @@ of a group, and by at most 4.2 ps at the inputs:
      - +2.9 to +4.2 ps
      - -28.6 to -9.1 ps
    * - hold at SS
-     - -2.9 to +2.3 ps
-     - +25.8 to +54.6 ps
+     - -2.9 to +2.4 ps
+     - +25.9 to +54.8 ps
    * - setup at FF
      - +1.0 to +1.2 ps
-     - -13.2 to -4.1 ps
+     - -13.2 to -4.2 ps
    * - hold at FF
-     - -0.8 to +1.6 ps
-     - +13.3 to +31.6 ps
+     - -0.7 to +1.7 ps
+     - +13.3 to +31.8 ps
 
 OpenROAD's write_timing_model sets the SDC's derates aside while it builds a
 view, and it times each input from an ideal transition. Its setup and hold
@@ -254,7 +253,8 @@ block with the delays of a session that has the ports' drivers, derated as
 the SDC says, and takes the inputs' setup and hold arcs from a view written
 on them. The views still carry no driving cell. On the fourth route's
 database hold at tl_rx_ready read 5.4 ps better at SS than the flat netlist,
-without a traced cause. On the fifth route every input lies within 5 ps.
+without a traced cause. On the fifth and sixth routes every input lies
+within 5 ps.
 
 An output arc holds only the late clock-to-output delay, which a hold check
 then uses, so the views read hold at the outputs 13 to 55 ps better than it
@@ -272,9 +272,9 @@ Scheduled offsets
 
 The clock tree clocks the 12 macros early by a planned 80 ps at SS and 50 ps
 at FF (constraints/clock_offsets.csv), which helps their read paths and
-their input hold. Port registers carry no offset. On the fifth route they
-sat within 20.2 ps (SS) and 14.2 ps (FF) of the mean arrival, against 35 ps,
-and the macros' offsets agreed with the plan within 14.6 ps at SS and 7.5 ps
+their input hold. Port registers carry no offset. On the sixth route they
+sat within 20.9 ps (SS) and 14.8 ps (FF) of the mean arrival, against 35 ps,
+and the macros' offsets agreed with the plan within 14.3 ps at SS and 7.2 ps
 at FF.
 
 The early macro clock reaches the ports in one place: the input buffer's
@@ -282,7 +282,7 @@ read data goes straight to the tl_rx_data port registers, as well as to the
 skid registers, so those registers' setup gains from the offset. Their clock,
 and so the outputs' launch, stays at the mean. The offset table document
 (doc/clock_offsets.rst) is generated by make offset-doc (scripts/offset_paths.tcl
-and scripts/offset_table.py), now from the fifth route.
+and scripts/offset_table.py), now from the sixth route.
 
 Resets
 ------
@@ -336,11 +336,11 @@ Test
    * - scan_in[15], scan_out[15]
      - chain 15, hclk registers, 151 flops
 
-The chain lengths are those of the fifth route. Each
+The chain lengths are those of the sixth route. Each
 scan flop drives the chain from QN, so each flop inverts, and with odd
 lengths a vector comes out of every chain inverted. In shift mode every port
 is timed against scan_clk, 10 ns, with 4.0 ns outside in and out. On the
-fifth route shift-mode hold missed by 0.35 ps at FF on one endpoint.
+sixth route shift-mode hold is met with 5.2 ps at FF.
 
 Supplies
 --------
@@ -350,7 +350,7 @@ VDD has 9 straps from x = 8.56 um and VSS 10 straps from x = 5.36 um, each
 every 21.6 um. The top's grid connects to them from above.
 
 The block's static drop is at most 3% of the supply on each rail, from the
-M9 pins to its cells. On the fifth route VDD reached 1.85% (13.0 mV) and
+M9 pins to its cells. On the sixth route VDD reached 1.85% (13.0 mV) and
 VSS 1.74% (12.2 mV). The drops of block and top add, so the top must hold
 its own drop up to the block's M9 pins to its total budget less the block's
 3%.
@@ -400,9 +400,9 @@ shift mode every register behind a clock gate had no clock. check_setup
 counted 11,573 unconstrained endpoints on the shift SDC for that reason,
 with the hand-off SDC and the project's alike.
 
-On the fifth route the LEF check passed, both SDCs read back with no
+On the sixth route the LEF check passed, both SDCs read back with no
 message and a clean check_setup, and the views check passed within the
 differences above. Each SDC names one reference register per clock, chosen
-over SS and FF together (tl_rx_data[81]_reg/CLK for link_clk in func mode),
-while sign-off chooses one per corner (u_tx_stamper.issued_data_q[270]/CLK at
-SS, stamped_data[85]/CLK at FF). Each lies near the mean arrival.
+over SS and FF together (tl_rx_data[314]_reg/CLK for link_clk in func mode),
+while sign-off chooses one per corner (u_rx_framer.decoded_data[118]/CLK at
+SS, tl_rx_data[66]_reg/CLK at FF). Each lies near the mean arrival.

@@ -238,8 +238,9 @@ and leaf buffers with up to 30 registers each. The upper nets cross much of
 the die, so every clock net that drives only tree cells is routed at double
 spacing on M4 to M7. Wider wires are not an option, because the kit's width
 tables on M4 and M5 allow 0.024 um and then 0.12 um and up in steps of
-0.096 um, so twice the minimum width has no legal shape. In the fourth route those
-nets held 1.8 to 6.7 kohm and the latest sink arrived at 355 ps.
+0.096 um, so twice the minimum width has no legal shape. Without the spacing
+those nets held 1.8 to 6.7 kohm and the latest sink arrived at 355 ps on the
+fourth route. With it the latest sink arrives at 308.8 ps on the sixth.
 
 Scheduled offsets
 ~~~~~~~~~~~~~~~~~

@@ -121,6 +121,16 @@ SRAM views is an estimate.
      - 0 router markers; deck clean
      - 64,043 cells in the netlist
      - 9,350 of standard cells
+   * - `sixth route, release 1.0 <sixth_route.rst>`_
+     - c3bdd41
+     - one make signoff from a clean clone, then sign-off with --record (SIGNOFF PASS) and with --release
+     - +5.0 (sign-off)
+     - 0
+     - +7.1 (func), +5.2 (shift)
+     - 0
+     - 0 router markers; deck clean
+     - 64,095 standard cells in the netlist
+     - 9,357 of standard cells
 
 RTL freeze
 ----------
@@ -130,3 +140,11 @@ full pass (third route) called for no RTL change: its misses are in timing
 closure, the layout and the decks, and the mutant bar. From here an RTL
 change needs a reason from a report, a review finding or a failing test,
 written in its commit.
+
+Release 1.0
+-----------
+
+Release 1.0 is c3bdd41, the commit of the sixth route (runs/sixth_route.rst).
+Its build signs off with SIGNOFF PASS, with --record (runs/signoff.csv) and
+with --release, and the offset row
+of signoff/pending stays open.

@@ -130,6 +130,36 @@ way), the receive and replay latency tests and both replay tests included.
      - passes
      - 100% / 99.2%
 
+Worst paths of sign-off's slack group, func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slack
+     - start
+     - end
+   * - setup at SS
+     - +5.0 ps
+     - u_rx_framer.input_data[295]
+     - u_rx_framer.decoded_breaker[2]/D
+   * - setup at FF
+     - +162.6 ps
+     - tl_rx_ready
+     - tl_rx_data[20]_reg/D
+   * - hold at SS
+     - +25.5 ps
+     - scan_in[10]
+     - stamped_data[361]/SI
+   * - hold at FF
+     - +7.1 ps
+     - phy_tx_data[130]_reg
+     - u_tx_crc.term_data_q[157]/SI
+   * - shift hold at FF
+     - +5.2 ps
+     - u_ahb_regs.cfg_shadow_q[18]
+     - cfg_retry_limit[2]/D
+
 The worst func setup path at SS, from sign-off's report::
 
    Startpoint: u_rx_framer.input_data[295]

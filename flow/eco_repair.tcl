@@ -89,13 +89,39 @@ proc offset_error {pins offset_ss offset_ff} {
   return $worst
 }
 
+# the one buffer that drives a set of pins
+proc driving_buffer {pins} {
+  set drivers [lsort -unique [lmap pin $pins {
+    get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]]
+  }]]
+  if {[llength $drivers] != 1 || ![string match BUF* [get_property [get_cells $drivers] ref_name]]} {
+    error "[lindex $pins 0] and its group are not driven by one buffer ($drivers)"
+  }
+  return $drivers
+}
+
 # Each group's feed and macro buffers take the sizes that bring its pins nearest the
-# table at both corners, on the routed extraction.
+# table at both corners, on the routed extraction. The macro buffers drive the pins,
+# a trunk buffer drives them, and the feed drives the trunk.
+proc group_arrivals {pins} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach corner {ss ff} {
+    foreach pin $pins {
+      dict set times $corner,$pin [arrival $pin $corner]
+    }
+  }
+  return $times
+}
+
+set chosen {}
 foreach group $offset_groups {
   lassign $group name pins offset_ss offset_ff
-  set feed [get_cells clkbuf_feed_$name]
-  set branches [get_cells clkbuf_${name}_*]
-  set original [list [[[$block findInst clkbuf_feed_$name] getMaster] getName] [[[$block findInst clkbuf_${name}_0] getMaster] getName]]
+  set branch_names [lsort -unique [lmap pin $pins {driving_buffer [list $pin]}]]
+  set branches [get_cells $branch_names]
+  set trunk [driving_buffer [lmap branch $branch_names {string cat $branch /A}]]
+  set feed [get_cells [driving_buffer [list $trunk/A]]]
+  set original [list [get_property $feed ref_name] [get_property [lindex $branches 0] ref_name]]
   set best [list {*}$original [offset_error $pins $offset_ss $offset_ff]]
   foreach branch_size $::env(CTS_BUFFERS) {
     foreach branch $branches {
@@ -115,11 +141,17 @@ foreach group $offset_groups {
   }
   puts [format "ECO_REPAIR offset %s: feed %s, macro buffers %s (were %s), worst error %+.1f ps" $name \
     [lindex $best 0] [lindex $best 1] $original [lindex $best 2]]
+  set macros [get_cells -of_objects [get_pins $pins]]
+  set setup_in [[lindex [find_timing_paths -path_delay max -scenes [sta::find_scene ss] -to $macros -group_path_count 1] 0] slack]
+  lappend chosen [list $name $pins $offset_ss $offset_ff $branches $trunk [get_full_name $feed] [lindex $best 2] \
+    [group_arrivals $pins] [expr {$setup_in * 1e12}]]
 }
 
 # Input buffers that drive four or more loads at the smallest size take BUFx4f. The
 # worst setup path of the third route started so, with a 112 ps edge out of a BUFx2
-# into five loads, which repair_timing left alone.
+# into five loads, which repair_timing left alone. buffer_ports names its cells
+# input<N>, and hold buffers can stand between a port and its buffer, so the name
+# marks them.
 set port_buffers 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -131,6 +163,74 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO_REPAIR input buffers upsized: $port_buffers"
+
+# A group may also drop its feed, so that the trunk takes the clock from the macro root
+# one buffer earlier. The input buffer's fastest sizes left it 14 ps late at SS on the
+# sixth route. The extraction has no wire for the new connection, so each trial adds
+# the change in arrival that placement estimates give to the routed arrival. A group
+# drops its feed only where that gains ECO_REPAIR_FEED_GAIN_PS on the worst error and
+# the paths into its macros keep the setup margin with the earlier clock.
+estimate_parasitics -placement
+set dropped_feeds {}
+foreach entry $chosen {
+  lassign $entry name pins offset_ss offset_ff branches trunk feed routed_error routed setup_in
+  set estimated [group_arrivals $pins]
+  set trunk_input [[$block findInst $trunk] findITerm A]
+  set feed_input [[$block findInst $feed] findITerm A]
+  set feed_net [$trunk_input getNet]
+  set root_net [$feed_input getNet]
+  set sizes [list [get_property [get_cells $trunk] ref_name] [get_property [lindex $branches 0] ref_name]]
+  $trunk_input disconnect
+  $trunk_input connect $root_net
+  $feed_input disconnect
+
+  set best [list {*}$sizes $routed_error]
+  foreach trunk_size $::env(CTS_BUFFERS) {
+    replace_cell [get_cells $trunk] $trunk_size
+    foreach branch_size $::env(CTS_BUFFERS) {
+      foreach branch $branches {
+        replace_cell $branch $branch_size
+      }
+      estimate_parasitics -placement
+      set trial [group_arrivals $pins]
+      set worst 0.0
+      set earliest 0.0
+      foreach corner {ss ff} {
+        set offset [expr {$corner eq "ss" ? $offset_ss : $offset_ff}]
+        foreach pin $pins {
+          set shift [expr {[dict get $trial $corner,$pin] - [dict get $estimated $corner,$pin]}]
+          set error [expr {[dict get $routed $corner,$pin] + $shift - [dict get $register_mean $corner] - $offset}]
+          if {abs($error) > abs($worst)} {
+            set worst $error
+          }
+          if {$corner eq "ss"} {
+            set earliest [expr {min($earliest, $shift)}]
+          }
+        }
+      }
+      set setup [expr {$setup_in + $earliest}]
+      puts [format "ECO_REPAIR offset %s without feed: trunk %s, macro buffers %s, worst error %+.1f ps, setup into the macros %.1f ps" \
+        $name $trunk_size $branch_size $worst $setup]
+      if {abs($worst) < abs([lindex $best 2]) && $setup >= $::env(ECO_REPAIR_SETUP_MARGIN_PS)} {
+        set best [list $trunk_size $branch_size $worst]
+      }
+    }
+  }
+
+  $trunk_input disconnect
+  $trunk_input connect $feed_net
+  $feed_input connect $root_net
+  if {abs([lindex $best 2]) <= abs($routed_error) - $::env(ECO_REPAIR_FEED_GAIN_PS)} {
+    lappend dropped_feeds [list $trunk $feed]
+    set sizes [lrange $best 0 1]
+    puts [format "ECO_REPAIR offset %s: feed %s to be dropped, trunk %s, macro buffers %s, worst error %+.1f ps estimated" \
+      $name $feed {*}$sizes [lindex $best 2]]
+  }
+  replace_cell [get_cells $trunk] [lindex $sizes 0]
+  foreach branch $branches {
+    replace_cell $branch [lindex $sizes 1]
+  }
+}
 
 # The resizer's parasitics are made whole again after the resizing above.
 estimate_parasitics -placement
@@ -267,6 +367,24 @@ close $table
 puts "ECO_REPAIR shift hold cells: $pad_cells, endpoints left short: $short"
 
 report_stage ECO_REPAIR "repaired, unrouted"
+
+# The dropped feeds go only now. The extraction must fit the netlist it is read on, and
+# the resizer stops on a net that changed under it (EST-0104), so the repairs above see
+# the feeds in place. Their macros' setup margin was checked with the trial.
+foreach entry $dropped_feeds {
+  lassign $entry trunk feed
+  set feed_inst [$block findInst $feed]
+  set root_net [[$feed_inst findITerm A] getNet]
+  set feed_net [[$feed_inst findITerm Y] getNet]
+  set trunk_input [[$block findInst $trunk] findITerm A]
+  $trunk_input disconnect
+  $trunk_input connect $root_net
+  [$feed_inst findITerm A] disconnect
+  [$feed_inst findITerm Y] disconnect
+  odb::dbInst_destroy $feed_inst
+  odb::dbNet_destroy $feed_net
+  puts "ECO_REPAIR feed $feed dropped, $trunk on [$root_net getName]"
+}
 
 # new and resized cells
 set edited {}

@@ -1,7 +1,4 @@
-# Threshold swaps on the repaired block's new routing, with func and shift hold
-# One session holds one mode. A shift session lists the cells on shift hold paths below
-# the margin, the func session slows them where setup allows, and a shift session after
-# the swaps reports what is left (ECO_SWAP_STEP shift, choose, apply, check).
+# Threshold swaps on the repaired block, func and shift hold included
 set ::env(DRT_DB) $::env(ECO_REPAIR_DB)
 set ::env(ECO_DIR) $::env(ECO_SWAP_DIR)
 set ::env(ECO_SWAPS) $::env(ECO_SWAP_DIR)/swaps.txt
@@ -26,6 +23,7 @@ proc hold_path_cells {slack_max} {
   return [lsort -unique $cells]
 }
 
+# One session holds one mode, so shift hold is listed and checked in sessions of their own.
 switch $::env(ECO_SWAP_STEP) {
   apply {
     set ::env(ECO_DB) $::env(ECO_SWAP_DB)
@@ -47,6 +45,7 @@ switch $::env(ECO_SWAP_STEP) {
       read_stage_db $::env(ECO_SWAP_DB)
       set_parasitics
       read_constraints_on_spef $::env(SDC_SHIFT) $report_dir/routed.spef
+      # The check only reports the misses that are left, and sign-off judges shift hold.
       set slack_max 0
     }
     report_stage ECO_SWAP_SHIFT $::env(ECO_SWAP_STEP)
@@ -103,7 +102,8 @@ for {set round 1} {$round <= 3} {incr round} {
 report_stage ECO "after hold swaps"
 
 # Cells on the shift hold paths go to the R flavour where func setup at SS allows. A
-# slower cell only adds hold slack, so the shift paths need no timing here.
+# capture register's own hold requirement can grow with its new flavour, which is why
+# the check session times shift hold again.
 set listing [open $shift_cells_file]
 set shift_cells [split [string trim [read $listing]] \n]
 close $listing

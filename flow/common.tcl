@@ -104,6 +104,24 @@ proc to_um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# The clock mux behind a clock port: the one cell on the port's net, an AO22 since the
+# kit has no MUX2
+proc clock_mux {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "no port $port"
+  }
+  set cells [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
+  if {[llength $cells] != 1} {
+    error "$port reaches [llength $cells] cells, not one clock mux"
+  }
+  set mux [lindex $cells 0]
+  if {![string match AO22* [[$mux getMaster] getName]]} {
+    error "$port reaches [$mux getName] ([[$mux getMaster] getName]), not a clock mux"
+  }
+  return $mux
+}
+
 # Reads an SDC and stops on any warning while it is read, such as a name that
 # matches nothing.
 proc read_constraints {sdc} {

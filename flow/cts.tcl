@@ -44,15 +44,31 @@ proc gate_output {inst} {
 }
 
 set root_net [$block findNet link_root_clk]
-set mux [$block findInst u_link_clk_mux.u_mux]
-set coarse_gates {rx u_rx_gate.u_icg read u_read_gate.u_icg tx u_tx_gate.u_icg}
+set mux [clock_mux link_clk]
+
+# coarse gates on the root net, by domain
+set coarse_gates {}
+foreach domain {rx read tx} {
+  set found {}
+  foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK" && [string match u_${domain}_gate.* [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] $domain coarse gates on link_root_clk: $found"
+  }
+  dict set coarse_gates $domain [lindex $found 0]
+}
+
 set leaf_groups {}
 proc collect {net domain fine} {
-  global leaf_groups coarse_gates
+  global leaf_groups coarse_gates mux
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[$inst getName] eq "u_link_clk_mux.u_mux"} continue
+    if {[$inst getName] eq [$mux getName]} continue
     if {[is_gate $inst]} {
       if {$fine ne "-"} {
         error "[$inst getName] is a third gate level"

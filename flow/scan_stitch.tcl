@@ -24,11 +24,7 @@ proc clock_root {net} {
     set inst [$driver getInst]
     set name [string map {\\ ""} [$inst getName]]
     set master [[$inst getMaster] getName]
-    if {$name eq "u_link_clk_mux.u_mux"} {
-      dict set roots [$net getName] link_clk
-    } elseif {$name eq "u_hclk_mux.u_mux"} {
-      dict set roots [$net getName] hclk
-    } elseif {[string match ICG* $master]} {
+    if {[string match ICG* $master]} {
       set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
       set net [[$inst findITerm A] getNet]
@@ -38,7 +34,12 @@ proc clock_root {net} {
   }
   return [dict get $roots [$net getName]]
 }
+
+# roots at the clock muxes' outputs
 set roots {}
+foreach clock {link_clk hclk} {
+  dict set roots [[[[clock_mux $clock] findITerm Y] getNet] getName] $clock
+}
 
 # scan flops by clock
 set flops {link_clk {} hclk {}}

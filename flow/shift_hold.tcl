@@ -47,8 +47,8 @@ proc mean_arrival {pins corner} {
   return [expr {$sum / $count}]
 }
 
-set hclk_mux [$block findInst u_hclk_mux.u_mux]
-set link_mux [$block findInst u_link_clk_mux.u_mux]
+set hclk_mux [clock_mux hclk]
+set link_mux [clock_mux link_clk]
 set hclk_sinks [tree_sinks [[$hclk_mux findITerm Y] getNet]]
 set link_sinks [tree_sinks [[$link_mux findITerm Y] getNet]]
 puts "SHIFT clock pins: [llength $hclk_sinks] below the hclk mux, [llength $link_sinks] below the link_clk mux"
@@ -78,11 +78,11 @@ set difference [tree_difference]
 lassign [$hclk_mux getLocation] mux_x mux_y
 set balance_cells {}
 for {set index 0} {$index < $::env(SHIFT_BALANCE_MAX_CELLS)} {incr index} {
-  insert_buffer -buffer_cell $::env(SHIFT_BALANCE_CELL) -load_pins [get_pins u_hclk_mux.u_mux/B1] \
+  insert_buffer -buffer_cell $::env(SHIFT_BALANCE_CELL) -load_pins [get_pins [$hclk_mux getName]/B1] \
     -location [list [to_um $mux_x] [to_um $mux_y]] -buffer_name scan_balance_$index -net_name scan_balance_net_$index
   set cell [[[[$hclk_mux findITerm B1] getNet] getFirstOutput] getInst]
   if {[[$cell getMaster] getName] ne $::env(SHIFT_BALANCE_CELL)} {
-    error "no delay cell drives u_hclk_mux.u_mux/B1"
+    error "no delay cell drives [$hclk_mux getName]/B1"
   }
   estimate_parasitics -placement
   set trial [tree_difference]

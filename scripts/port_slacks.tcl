@@ -17,6 +17,9 @@ foreach file [concat $::env(SLACK_NETLIST) $::env(SLACK_SDC) $::env(SLACK_PORTS)
 }
 
 # kit views, which the top's drivers need too
+# The sequential libraries keep the clock gates' when condition, which the flow's
+# sessions take off. This script runs in func mode only, where scan_en is held at 0 and
+# the condition reduces to ENA.
 foreach vt $::env(SYNTH_VT) {
   foreach group {AO INVBUF OA SIMPLE} {
     read_liberty [glob $::env(LIB_DIR)/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz $::env(LIB_DIR)/asap7sc7p5t_${group}_${vt}_${corner}_nldm_220122.lib.gz]

@@ -125,7 +125,7 @@ def main():
         "Phobos-LL clocks a few groups of link_clk sinks early or late on purpose. An",
         "offset is the planned arrival of a group minus the mean arrival of the",
         "unscheduled link_clk registers, and port registers carry none. The planned values",
-        f"are those of the offset table (constraints/clock_offsets.csv); the routed figures",
+        "are those of the offset table (constraints/clock_offsets.csv). The routed figures",
         f"come from {arguments.run}.",
         "",
         "Paths",

@@ -11,11 +11,7 @@ switch $mode {
   default {error "unknown mode $mode"}
 }
 read_stage_db $::env(FINAL_ODB)
-foreach corner {ss ff} {
-  read_spef_checked -corner $corner $::env(FINAL_SPEF)
-}
-set ::clock_tree_built 1
-read_constraints $sdc
+read_constraints_on_spef $sdc $::env(FINAL_SPEF)
 foreach corner {ss ff} {
   set scene [sta::find_scene $corner]
   puts [format "SDC %s %s: setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner \

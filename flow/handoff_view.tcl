@@ -6,7 +6,6 @@ set corner $::env(HANDOFF_CORNER)
 set top $::env(TOP)
 read_db $::env(FINAL_ODB)
 read_corner_libraries $corner
-read_spef_checked $::env(FINAL_SPEF)
 
 # constraints without the ports' drivers
 # write_timing_model counts a port's driving cell into every arc, the clock port's
@@ -32,8 +31,7 @@ set copy [file join $::env(TMPDIR) ${top}_view_${corner}_[pid].sdc]
 set sink [open $copy w]
 puts -nonewline $sink [join $kept \n]
 close $sink
-set ::clock_tree_built 1
-read_constraints $copy
+read_constraints_on_spef $copy $::env(FINAL_SPEF) $corner
 file delete $copy
 puts "VIEW $corner: $left_out set_driving_cell lines left out of $::env(SDC_FUNC)"
 

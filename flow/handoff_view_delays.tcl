@@ -5,8 +5,6 @@ source flow/common.tcl
 set corner $::env(HANDOFF_CORNER)
 read_db $::env(FINAL_ODB)
 read_corner_libraries $corner
-read_spef_checked $::env(FINAL_SPEF)
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
+read_constraints_on_spef $::env(SDC_FUNC) $::env(FINAL_SPEF) $corner
 write_sdf -no_timestamp -no_version -digits 4 $::env(HANDOFF_DELAYS)
 puts "DELAYS $corner: $::env(HANDOFF_DELAYS)"

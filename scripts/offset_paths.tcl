@@ -13,9 +13,7 @@ foreach file [list $::env(OFFSET_DB) $::env(OFFSET_SPEF) $::env(CLOCK_OFFSETS)] 
 }
 read_db $::env(OFFSET_DB)
 read_corner_libraries ss
-read_spef_checked $::env(OFFSET_SPEF)
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
+read_constraints_on_spef $::env(SDC_FUNC) $::env(OFFSET_SPEF) ss
 report_worst_slack -max -digits 1
 
 # Offset patterns take * as their only wildcard, since flat names carry brackets.

@@ -203,8 +203,8 @@ module phobos_ll_tb;
   bit  link_first_cycle;
   bit  link_reset_applied = 0;
 
-  // Test mode may shift every register, the reset synchronizer's included, so entering it forgets the edges counted
-  // so far; the window starts again at the first edge after test mode that samples link_rst_n low.
+  // Test mode may shift every register, the reset synchronizer's included, so entering it clears the count. The window
+  // starts again at the first edge after test mode that samples link_rst_n low.
   always @(posedge link_clk or posedge test_mode) begin
     if (test_mode) begin
       low_seen <= 0;
@@ -236,28 +236,34 @@ module phobos_ll_tb;
   int  first_cycle_checks = 0;
   logic irq_previous = '0;
 
-  always @(posedge hclk) begin
-    hcycle <= hcycle + 1;
-    if (!hresetn) begin
-      hlow_seen <= hlow_seen + 1;
-      hhigh_seen <= 0;
-    end else begin
+  // The hclk window starts again after test mode in the same way, at the first edge that samples hresetn low.
+  always @(posedge hclk or posedge test_mode) begin
+    if (test_mode) begin
       hlow_seen <= 0;
-      if (hhigh_seen < 1000) hhigh_seen <= hhigh_seen + 1;
+      hreset_applied <= 0;
+    end else begin
+      hcycle <= hcycle + 1;
+      if (!hresetn) begin
+        hlow_seen <= hlow_seen + 1;
+        hhigh_seen <= 0;
+      end else begin
+        hlow_seen <= 0;
+        if (hhigh_seen < 1000) hhigh_seen <= hhigh_seen + 1;
+      end
+      if (hlow_seen >= 1) hreset_applied <= 1;
+      if (hreset_applied && hresetn) begin
+        if ($isunknown({ahb_hrdata, ahb_hreadyout, ahb_hresp, ahb_irq})) fail("AHB output unknown after reset");
+        if (!ahb_hsel && !ahb_htrans[1] && ahb_hreadyout !== 1'b1 && !ahb.busy) fail("ahb_hreadyout low with the bus idle");
+      end
+      if (debug && hcycle > 0)
+        $display("DBG h%0d hresetn %b sel %b trans %b write %b addr %03h wdata %08h | ready %b resp %b rdata %08h irq %b", hcycle, hresetn,
+                 ahb_hsel, ahb_htrans, ahb_hwrite, ahb_haddr, ahb_hwdata, ahb_hreadyout, ahb_hresp, ahb_hrdata, ahb_irq);
+      if (ahb_irq === 1'b1 && irq_previous !== 1'b1) begin
+        irq_rise_time = $realtime;
+        if (ahb.busy) irq_rise_during_transfer++;
+      end
+      irq_previous = ahb_irq;
     end
-    if (hlow_seen >= 1) hreset_applied <= 1;
-    if (hreset_applied && hresetn) begin
-      if ($isunknown({ahb_hrdata, ahb_hreadyout, ahb_hresp, ahb_irq})) fail("AHB output unknown after reset");
-      if (!ahb_hsel && !ahb_htrans[1] && ahb_hreadyout !== 1'b1 && !ahb.busy) fail("ahb_hreadyout low with the bus idle");
-    end
-    if (debug && hcycle > 0)
-      $display("DBG h%0d hresetn %b sel %b trans %b write %b addr %03h wdata %08h | ready %b resp %b rdata %08h irq %b", hcycle, hresetn, ahb_hsel,
-               ahb_htrans, ahb_hwrite, ahb_haddr, ahb_hwdata, ahb_hreadyout, ahb_hresp, ahb_hrdata, ahb_irq);
-    if (ahb_irq === 1'b1 && irq_previous !== 1'b1) begin
-      irq_rise_time = $realtime;
-      if (ahb.busy) irq_rise_during_transfer++;
-    end
-    irq_previous = ahb_irq;
   end
 
   // outputs that must be settled once the link domain has been reset

@@ -94,8 +94,17 @@ the detailed router.
      - the fifth route's shift hold table with its SS and FF columns named the other way round, and the same table without its header line, in a copy cut down to the check
      - "... shift_hold.csv: unexpected header endpoint,slack_ff_ps,slack_ss_ps" and "... unexpected header cfg_retry_timeout[13]/D,36.7,-0.0"
    * - flow/eco_repair.tcl: the cell found as the driver of a padded pin is the new pad
-     - not yet seen to fail
-     - open
+     - the sixth route's repair database, with the procedure copied unchanged into a probe session and asked for a pad named skew on cfg_retry_limit[0]/D, which holdshift022750 drives
+     - "cfg_retry_limit[0]/D is driven by holdshift022750, not by the new skew"
+   * - flow/eco_repair.tcl: each offset group's macro buffers, trunk and feed are each one buffer
+     - the sixth route's ECO database, with the procedure copied unchanged into a probe session and given two macro pins of different branches, then the clock trunk's input, which the clock mux drives
+     - "... and its group are not driven by one buffer (clkbuf_input_buffer_0 clkbuf_input_buffer_2)"; "clkbuf_trunk/A and its group are not driven by one buffer (u_link_clk_mux.u_mux)"
+   * - clock_mux (flow/common.tcl): a clock port reaches one AO22 mux
+     - the sixth route's placed database, asked for the mux behind scan_clk and behind link_rst_n
+     - "scan_clk reaches wire58 (BUFx16f_ASAP7_75t_R), not a clock mux"; "link_rst_n reaches input12301 (BUFx2_ASAP7_75t_L), not a clock mux"
+   * - flow/cts.tcl: one coarse gate of each domain on link_root_clk
+     - the sixth route's placed database, with the query's lines copied into a probe session and a fourth domain, link, that has no gate
+     - "0 link coarse gates on link_root_clk"
    * - flow/eco_swap.tcl: a hold swap keeps the footprint
      - the fifth route's repair database in a cut-down copy (the settings, the cells before and the swap list with its check). Added lines gave holdshift122731 the L flavour and holdshift022730 the next size, BUFx3_ASAP7_75t_R
      - "ECO hold swap changed the footprint of holdshift022730"

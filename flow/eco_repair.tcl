@@ -1,5 +1,6 @@
 # Post-route repair that adds and resizes cells, then a new route of the block
 source flow/common.tcl
+source flow/offsets.tcl
 read_stage_db $::env(ECO_DB)
 set_parasitics
 set_flow_dont_use
@@ -23,86 +24,9 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
-proc arrival {pin corner} {
-  set time [clock_arrival $pin link_clk $corner]
-  if {$time eq ""} {
-    error "no link_clk arrival at $pin"
-  }
-  return $time
-}
+set offset_groups [read_offset_groups]
+set register_mean [register_means ECO_REPAIR]
 
-# offset groups from the table: name, macro clock pins, offsets at SS and FF
-set offset_groups {}
-set table [open $::env(CLOCK_OFFSETS)]
-gets $table header
-while {[gets $table line] >= 0} {
-  if {$line eq "" || [string index $line 0] eq "#"} continue
-  lassign [split $line ,] name pattern offset_ss offset_ff
-  set pins {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      set pin "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
-      if {[string match [string map {[ \\[ ] \\]} $pattern] $pin] && [$iterm getNet] ne "NULL"} {
-        lappend pins $pin
-      }
-    }
-  }
-  if {![llength $pins]} {
-    error "offset group $name matches no macro clock pin"
-  }
-  lappend offset_groups [list $name $pins $offset_ss $offset_ff]
-}
-close $table
-
-# Mean arrival over the registers at each corner. The macro branches leave the
-# register tree at its root, so their trials do not move it.
-sta::worst_slack_cmd max
-set register_mean [dict create]
-foreach corner {ss ff} {
-  set sum 0.0
-  set count 0
-  foreach pin [sta::all_registers -clock_pins] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-    if {[catch {arrival [get_full_name $pin] $corner} time]} continue
-    set sum [expr {$sum + $time}]
-    incr count
-  }
-  dict set register_mean $corner [expr {$sum / $count}]
-  puts [format "ECO_REPAIR register mean arrival %s: %.1f ps over %d clock pins" $corner [dict get $register_mean $corner] $count]
-}
-
-# worst error of a group's pins against the table at both corners, in ps
-proc offset_error {pins offset_ss offset_ff} {
-  global register_mean
-  sta::worst_slack_cmd max
-  set worst 0.0
-  foreach corner {ss ff} {
-    set offset [expr {$corner eq "ss" ? $offset_ss : $offset_ff}]
-    foreach pin $pins {
-      set error [expr {[arrival $pin $corner] - [dict get $register_mean $corner] - $offset}]
-      if {abs($error) > abs($worst)} {
-        set worst $error
-      }
-    }
-  }
-  return $worst
-}
-
-# the one buffer that drives a set of pins
-proc driving_buffer {pins} {
-  set drivers [lsort -unique [lmap pin $pins {
-    get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]]
-  }]]
-  if {[llength $drivers] != 1 || ![string match BUF* [get_property [get_cells $drivers] ref_name]]} {
-    error "[lindex $pins 0] and its group are not driven by one buffer ($drivers)"
-  }
-  return $drivers
-}
-
-# Each group's feed and macro buffers take the sizes that bring its pins nearest the
-# table at both corners, on the routed extraction. The macro buffers drive the pins,
-# a trunk buffer drives them, and the feed drives the trunk.
 proc group_arrivals {pins} {
   sta::worst_slack_cmd max
   set times {}
@@ -114,13 +38,14 @@ proc group_arrivals {pins} {
   return $times
 }
 
+# Each group's feed and macro buffers take the sizes that bring its pins nearest the
+# table at both corners, on the routed extraction.
 set chosen {}
 foreach group $offset_groups {
   lassign $group name pins offset_ss offset_ff
-  set branch_names [lsort -unique [lmap pin $pins {driving_buffer [list $pin]}]]
+  lassign [group_buffers $pins] branch_names trunk feed_name
   set branches [get_cells $branch_names]
-  set trunk [driving_buffer [lmap branch $branch_names {string cat $branch /A}]]
-  set feed [get_cells [driving_buffer [list $trunk/A]]]
+  set feed [get_cells $feed_name]
   set original [list [get_property $feed ref_name] [get_property [lindex $branches 0] ref_name]]
   set best [list {*}$original [offset_error $pins $offset_ss $offset_ff]]
   foreach branch_size $::env(CTS_BUFFERS) {

@@ -62,6 +62,59 @@ switch $::env(ECO_SWAP_STEP) {
 }
 source flow/eco.tcl
 
+# Clock flavours of the offset groups
+# Each group's macro buffers, trunk and feed take the flavours that bring its pins
+# nearest the table at both corners, where setup at SS keeps its margin. A flavour swap
+# keeps every wire, so the routed extraction times each trial as built. The macro root
+# is left alone where a group's trunk hangs from it, since the other group shares it.
+# On the seventh route the repair ECO's dropped feed loaded the root, and the retry
+# buffer's macros came 14.1 ps late at SS.
+source flow/offsets.tcl
+set setup_floor [expr {$::env(ECO_SETUP_MARGIN_PS) * 1e-12}]
+set offset_groups [read_offset_groups]
+set register_mean [register_means ECO_SWAP]
+proc set_flavour {name flavour} {
+  set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  if {![regsub {_ASAP7_75t_(L|SL|R)$} $master _ASAP7_75t_$flavour new]} {
+    error "$name ($master) has no flavour"
+  }
+  replace_cell [get_cells $name] $new
+}
+foreach group $offset_groups {
+  lassign $group name pins offset_ss offset_ff
+  lassign [group_buffers $pins] branches trunk feed
+  set roles [list $branches [list $trunk]]
+  if {[llength [[[[$block findInst $feed] findITerm Y] getNet] getITerms]] == 2} {
+    lappend roles [list $feed]
+  }
+  set flavours [lmap role $roles {regsub {.*_ASAP7_75t_} [[[$block findInst [lindex $role 0]] getMaster] getName] {}}]
+  set before [offset_error $pins $offset_ss $offset_ff]
+  set best [list $flavours $before]
+  set trials [list {}]
+  foreach role $roles {
+    set trials [concat {*}[lmap trial $trials {lmap flavour {R L SL} {concat $trial $flavour}}]]
+  }
+  foreach trial $trials {
+    foreach role $roles flavour $trial {
+      foreach cell $role {
+        set_flavour $cell $flavour
+      }
+    }
+    set error [offset_error $pins $offset_ss $offset_ff]
+    if {abs($error) < abs([lindex $best 1]) && [sta::worst_slack_scene [sta::find_scene ss] max] >= $setup_floor} {
+      set best [list $trial $error]
+    }
+  }
+  foreach role $roles flavour [lindex $best 0] {
+    foreach cell $role {
+      set_flavour $cell $flavour
+    }
+  }
+  puts [format "ECO offset %s: flavours %s for the macro buffers, trunk and feed (were %s), worst error %+.1f ps (was %+.1f)" \
+    $name [lindex $best 0] $flavours [lindex $best 1] $before]
+}
+report_stage ECO "after offset flavours"
+
 # slower flavour of a cell, or empty for the R flavour
 proc slower_master {master} {
   if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base flavour]} {
@@ -71,7 +124,6 @@ proc slower_master {master} {
 }
 
 # hold swaps, one data-path cell at a time, towards the R flavour
-set setup_floor [expr {$::env(ECO_SETUP_MARGIN_PS) * 1e-12}]
 set hold_swaps 0
 for {set round 1} {$round <= 3} {incr round} {
   set cells {}

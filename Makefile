@@ -482,7 +482,7 @@ offset-doc: $(FINAL_ODB)
 	  --out doc/clock_offsets.rst
 
 # Full build and sign-off: every result from a clean checkout to GDS, then the sign-off
-# command and the project's own checks. It took 2 h 58 min at 8 threads on the sixth
+# command and the project's own checks. It took 3 h 45 min at 8 threads on the seventh
 # route and runs outside CI. Each step runs even if an earlier one fails, and the target
 # fails if any of them did. SIGNOFF_FLAGS passes --record or --release to the sign-off
 # run. Sign-off takes only one of the two in a run, since a release run compares its

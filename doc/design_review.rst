@@ -155,8 +155,8 @@ test or run that covers it. Bench runs are named by their plusargs
    * - P5
      - high
      - The flow's post-route timing read the SDC before the extraction, so ``at_mean_arrival`` chose its reference register on a tree without wire load. Setup on input-port paths read +3.0 ps in the flow and -4.5 ps at sign-off.
-     - Every post-route session reads the SPEF before the SDC and again after it.
-     - flow/correlate.tcl against sign-off's slack check: both -4.4 ps and -4.5 ps on the same database and paths (runs/correlation.rst).
+     - Every post-route session, the hand-off and offset-table sessions included, reads the SPEF before the SDC and again after it.
+     - flow/correlate.tcl against sign-off's slack check: both -4.4 ps and -4.5 ps on the same database and paths (runs/correlation.rst). The hand-off sessions, changed after the sixth route, wrote the same views, SDC lines and reference registers on that route's final database as before.
    * - P6
      - high
      - The kit's clock gate cells carry a when condition on ENA and SE on their clock-to-output arcs. With scan_en held at 1, OpenSTA in the flow passed no clock edge through a gate, so every register behind one went untimed in shift mode. The flow read shift hold at FF as -19.6 ps on the fourth route's final database where sign-off, which times the arcs without the condition, read -40.8 ps (cfg_shadow_q to cfg_retry_timeout). Found by comparing the two on that database.

@@ -131,6 +131,16 @@ SRAM views is an estimate.
      - 0 router markers; deck clean
      - 64,095 standard cells in the netlist
      - 9,357 of standard cells
+   * - `seventh route, release 1.1 <seventh_route.rst>`_
+     - fcf9ed4
+     - one make signoff from a clean clone with --release (SIGNOFF PASS, 29 groups); the offset check fails on the retry buffer
+     - +6.0 (sign-off)
+     - 0
+     - +5.2 (func), +5.2 (shift)
+     - 0
+     - 0 router markers; deck clean
+     - 64,094 standard cells placed
+     - 9,357 of standard cells
 
 RTL freeze
 ----------
@@ -141,10 +151,14 @@ closure, the layout and the decks, and the mutant bar. From here an RTL
 change needs a reason from a report, a review finding or a failing test,
 written in its commit.
 
-Release 1.0
------------
+Releases
+--------
 
 Release 1.0 is c3bdd41, the commit of the sixth route (runs/sixth_route.rst).
 Its build signs off with SIGNOFF PASS, with --record (runs/signoff.csv) and
-with --release, and the offset row
-of signoff/pending stays open.
+with --release, and the offset row of signoff/pending stays open.
+
+Release 1.1 is fcf9ed4, the commit of the seventh route
+(runs/seventh_route.rst). One make signoff with --release from a clean clone
+signs it off with SIGNOFF PASS, the record of the sixth route included. The
+offset row of signoff/pending stays open, now on the retry buffer.

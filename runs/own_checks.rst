@@ -105,6 +105,9 @@ the detailed router.
    * - flow/cts.tcl: one coarse gate of each domain on link_root_clk
      - the sixth route's placed database, with the query's lines copied into a probe session and a fourth domain, link, that has no gate
      - "0 link coarse gates on link_root_clk"
+   * - flow/eco_swap.tcl: an offset group's buffer has a threshold flavour to swap
+     - the seventh route's final database, with the procedure copied unchanged into a probe session and asked for the SL flavour of a retry buffer macro
+     - "u_retry_buffer.gen_bank\[0\].u_bank.u_macro (fakeram_256x128) has no flavour"
    * - flow/eco_swap.tcl: a hold swap keeps the footprint
      - the fifth route's repair database in a cut-down copy (the settings, the cells before and the swap list with its check). Added lines gave holdshift122731 the L flavour and holdshift022730 the next size, BUFx3_ASAP7_75t_R
      - "ECO hold swap changed the footprint of holdshift022730"

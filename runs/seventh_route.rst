@@ -131,6 +131,17 @@ Worst paths of sign-off's slack group:
      - u_tx_stamper.port_data_q[210]
      - u_tx_stamper.check_data_q[210]/D
 
+Against the README
+------------------
+
+The README's figures before this build were the sixth route's. Every one
+that this build measures again is within 1.9 ps or 0.03 points of it (hold
+at FF +7.1 to +5.2 ps, setup at SS +5.0 to +6.0 ps), apart from the offsets
+above and the worst slew at FF (317.5 to 305.6 ps). The README now carries
+this build's figures. The integration notes keep the sixth route's hand-off
+figures. This build's hand-off checks repeat their port slacks within
+2.3 ps and their view-against-flat differences within 0.2 ps.
+
 Project checks
 --------------
 

@@ -68,7 +68,9 @@ the sixth route (runs/signoff.csv)::
    SIGNOFF PASS phobos_ll: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 make signoff itself exits with an error, because the project's offset check
-fails (below). The bench tests ran on RTL (bench group) and on the
+fails (below). Sign-off then ran once more on the same build with --record
+(SIGNOFF PASS, 28 groups, 18 minutes), and runs/signoff.csv now holds this
+build's figures. The bench tests ran on RTL (bench group) and on the
 synthesised and final netlists (gatesim group, 24 of 24), the sustained
 workload (4 flits per cycle each way), the receive and replay latency tests
 and both replay tests included.

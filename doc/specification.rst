@@ -240,7 +240,8 @@ spacing on M4 to M7. Wider wires are not an option, because the kit's width
 tables on M4 and M5 allow 0.024 um and then 0.12 um and up in steps of
 0.096 um, so twice the minimum width has no legal shape. Without the spacing
 those nets held 1.8 to 6.7 kohm and the latest sink arrived at 355 ps on the
-fourth route. With it the latest sink arrives at 307.8 ps on the seventh.
+fourth route. With it the latest sink arrives at 307.8 ps on the seventh
+and the eighth.
 
 Scheduled offsets
 ~~~~~~~~~~~~~~~~~
@@ -277,7 +278,10 @@ buffer per macro. The clock-tree script sizes each feed on placement estimates.
 The repair ECO sizes the feeds and macro buffers again on the routed
 extraction. It also drops a group's feed, so that the group's trunk buffer
 hangs from the macro root, where that brings the group nearer the table and
-the paths into its macros keep their setup margin.
+the paths into its macros keep their setup margin. Last, the threshold-swap
+ECO gives each group's macro buffers, trunk and feed the R, L or SL flavour
+that brings the group nearest the table at SS and FF, timed on the routed
+extraction, with the same setup margin kept. A flavour swap keeps every wire.
 
 The clock-tree script reads the table and builds the offsets after CTS, and a
 project script checks that routed arrivals agree within 15 ps at each corner.

@@ -141,6 +141,16 @@ SRAM views is an estimate.
      - 0 router markers; deck clean
      - 64,094 standard cells placed
      - 9,357 of standard cells
+   * - `eighth route, release 1.2 <eighth_route.rst>`_
+     - 812e520
+     - one make signoff from a clean clone with --release (SIGNOFF PASS, 29 groups, every project check passing, exit 0), then sign-off with --record
+     - +5.7 (sign-off)
+     - 0
+     - +5.2 (func), +5.2 (shift)
+     - 0
+     - 0 router markers; deck clean
+     - 64,094 standard cells placed
+     - 9,357 of standard cells
 
 RTL freeze
 ----------
@@ -162,3 +172,9 @@ Release 1.1 is fcf9ed4, the commit of the seventh route
 (runs/seventh_route.rst). One make signoff with --release from a clean clone
 signs it off with SIGNOFF PASS, the record of the sixth route included. The
 offset row of signoff/pending stays open, now on the retry buffer.
+
+Release 1.2 is 812e520, the commit of the eighth route
+(runs/eighth_route.rst). One make signoff with --release from a clean clone
+signs it off with SIGNOFF PASS, the record of the seventh route included,
+and every project check passes on that build: signoff/pending holds no row.
+Sign-off then ran with --record on the same build (runs/signoff.csv).

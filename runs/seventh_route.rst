@@ -207,3 +207,6 @@ scripts/check_clocks.py on that final database: input buffer +6.5 / -6.0 ps
 and retry buffer +8.1 / +8.4 ps worst at SS / FF, CLOCKS PASS, with
 insertion, skew and port registers as above. Sign-off did not run on that
 database, and no full build has run the new step yet.
+
+The eighth route (runs/eighth_route.rst) is the first full build with the
+step, and its final database repeats these figures.

@@ -15,8 +15,8 @@ phobos_ll,exceptions,16
 phobos_ll,hold_slack_ns,0.005238
 phobos_ll,max_delays_ns,0.8888
 phobos_ll,period_ns,0.8888
-phobos_ll,power_mw,161.312
-phobos_ll,setup_slack_ns,0.006033
+phobos_ll,power_mw,161.359
+phobos_ll,setup_slack_ns,0.005651
 phobos_ll,synth_cells,50032
 phobos_ll,timed_endpoints,41772
 phobos_ll,wire_length_um,634844

@@ -159,6 +159,30 @@ The launch clock of that path arrives at 310.6 ps through the link_clk tree,
 and its data passes two placement buffers with 27 and 44 loads before the
 macro's write data pin.
 
+The worst hold path at FF (func and shift alike), from sign-off's hold
+report (func, FF): launch and capture share the tree down to
+clkbuf_quarter_3 and part at two different clock gates::
+
+     8   14.9722    0.0218    0.0187    0.1548 ^ _82247__clone2/GCLK (ICGx5_ASAP7_75t_L)
+    20   13.5436    0.0130    0.0200    0.1748 ^ clkbuf_leaf_291/Y (BUFx12_ASAP7_75t_L)
+                    0.0133    0.0010    0.1758 ^ u_tx_stamper.port_data_q[210]/CLK (SDFHx1_ASAP7_75t_L)
+     2    1.2725    0.0142    0.0309    0.2067 ^ u_tx_stamper.port_data_q[210]/QN (SDFHx1_ASAP7_75t_L)
+     1    0.7567    0.0075    0.0064    0.2131 v _74584_/Y (INVx1_ASAP7_75t_R)
+                    0.0075    0.0001    0.2132 v u_tx_stamper.check_data_q[210]/D (SDFHx1_ASAP7_75t_L)
+     ...
+     4    8.8465    0.0147    0.0195    0.1778 ^ _82251__clone3/GCLK (ICGx5_ASAP7_75t_L)
+    30   22.7568    0.0176    0.0198    0.1975 ^ clkbuf_leaf_333/Y (BUFx12_ASAP7_75t_L)
+                    0.0370    0.0111    0.2086 ^ u_tx_stamper.check_data_q[210]/CLK (SDFHx1_ASAP7_75t_L)
+                              0.0100    0.2186   clock uncertainty
+                             -0.0179    0.2007   clock reconvergence pessimism
+                              0.0073    0.2080   library hold time
+                                        0.0052   slack (MET)
+
+Setup at FF (tl_rx_ready, input delay 445 ps, to tl_rx_data[278]_reg/D):
+arrival 862.6 ps against 1,023.0 ps required, +160.4 ps. Hold at SS
+(scan_in[10] to stamped_data[361]/SI): arrival 347.4 ps against 322.6 ps
+required, +24.8 ps.
+
 Against the README
 ------------------
 

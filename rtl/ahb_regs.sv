@@ -210,9 +210,21 @@ module ahb_regs (
   logic [4:0] link_lost;
   logic       irq_q;
 
-  // A link reset while the link was up loses its LINK_DOWN event with the
-  // rest of the link domain, so we raise that cause here.
-  assign link_lost = {3'd0, link_reset_sync & copy_link_up_q, 1'b0};
+  // A link reset while the link was up loses its LINK_DOWN event with the rest of the link
+  // domain, so we raise that cause here. The link state comes through its own synchronizer,
+  // since a snapshot may not have told us of a link-up yet.
+  logic link_up_sync;
+  logic link_was_up_q;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn | link_reset_sync) begin
+      link_was_up_q <= 1'b0;
+    end else begin
+      link_was_up_q <= link_was_up_q | link_up_sync;
+    end
+  end
+
+  assign link_lost = {3'd0, link_reset_sync & (link_was_up_q | link_up_sync), 1'b0};
 
   assign irq_status_kept = irq_status_q & ~(write_irq_status ? ahb_hwdata[4:0] : 5'd0);
   assign irq_status_next = irq_status_kept | (status_capture ? snapshot_events : 5'd0) | link_lost;
@@ -364,6 +376,12 @@ module ahb_regs (
     .clk      (hclk),
     .data_in  (status_req_q),
     .data_out (status_req_sync)
+  );
+
+  sync_cell u_link_up_sync (
+    .clk      (hclk),
+    .data_in  (link_up),
+    .data_out (link_up_sync)
   );
 
   sync_cell u_link_reset_sync (

@@ -157,9 +157,9 @@ module link_control (
   end
 
   // StartRetry requests and attempt timer
-  // A request stays up until its burst has gone out, so the transmitter never sees a
-  // burst cut short. A burst that finishes after error abort has ended starts no timer.
-  // Nothing is kept while the link is down.
+  // The end of error abort withdraws a request whose burst has not started. The transmitter
+  // finishes a burst that it has started, and one that finishes after error abort has ended
+  // starts no timer. Nothing is kept while the link is down.
   always_ff @(posedge clk) begin
     if (rst | ~(up_q | go_up) | go_down) begin
       retry_request_q <= 1'b0;
@@ -171,16 +171,15 @@ module link_control (
         retry_request_q <= 1'b1;
         attempts_q <= 4'd0;
         timer_running_q <= 1'b0;
-      end else if (tx_start_retry_sent & retry_request_q) begin
-        retry_request_q <= 1'b0;
-        if (rx_error_abort) begin
-          attempts_q <= attempts_q + 4'd1;
-          timer_running_q <= 1'b1;
-          timer_q <= timer_load;
-        end
       end else if (~rx_error_abort) begin
+        retry_request_q <= 1'b0;
         timer_running_q <= 1'b0;
         attempts_q <= 4'd0;
+      end else if (tx_start_retry_sent & retry_request_q) begin
+        retry_request_q <= 1'b0;
+        attempts_q <= attempts_q + 4'd1;
+        timer_running_q <= 1'b1;
+        timer_q <= timer_load;
       end else if (timer_running_q) begin
         timer_q <= timer_q - 16'd1;
         if (timer_expired) begin

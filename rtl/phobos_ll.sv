@@ -163,7 +163,8 @@ module phobos_ll #(
   logic [3:0]   framed_header_error;
   logic [3:0]   framed_slot_error;
   logic [3:0]   framed_init;
-  logic [3:0]   framed_resume;
+  logic         framed_init_burst;
+  logic         framed_resume;
   logic [3:0]   checked_write;
   logic [511:0] checked_data;
   logic         checked_commit;
@@ -184,7 +185,6 @@ module phobos_ll #(
     .phy_tx_ready       (phy_tx_ready),
     .link_up            (link_up),
     .error_abort        (rx_error_abort),
-    .error_event        (rx_error),
     .phy_trained        (phy_trained),
     .start_retry        (rx_start_retry),
     .start_retry_ptr    (rx_start_retry_ptr),
@@ -200,6 +200,7 @@ module phobos_ll #(
     .framed_header_error(framed_header_error),
     .framed_slot_error  (framed_slot_error),
     .framed_init        (framed_init),
+    .framed_init_burst  (framed_init_burst),
     .framed_resume      (framed_resume),
     .busy               (rx_framer_busy)
   );
@@ -222,6 +223,7 @@ module phobos_ll #(
     .framed_header_error (framed_header_error),
     .framed_slot_error   (framed_slot_error),
     .framed_init         (framed_init),
+    .framed_init_burst   (framed_init_burst),
     .framed_resume       (framed_resume),
     .buffer_free         (buffer_free),
     .checked_write       (checked_write),

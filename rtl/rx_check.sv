@@ -22,7 +22,8 @@ module rx_check (
   input  logic [3:0]   framed_header_error,
   input  logic [3:0]   framed_slot_error,
   input  logic [3:0]   framed_init,
-  input  logic [3:0]   framed_resume,
+  input  logic         framed_init_burst,
+  input  logic         framed_resume,
   input  logic [8:0]   buffer_free,
 
   output logic [3:0]   checked_write,
@@ -161,7 +162,8 @@ module rx_check (
   logic [3:0]   stage_header_error;
   logic [3:0]   stage_slot_error;
   logic [3:0]   stage_init;
-  logic [3:0]   stage_resume;
+  logic         stage_init_burst;
+  logic         stage_resume;
 
   always_ff @(posedge gclk) begin
     stage_data <= framed_data;
@@ -185,7 +187,8 @@ module rx_check (
       stage_header_error <= 4'd0;
       stage_slot_error <= 4'd0;
       stage_init <= 4'd0;
-      stage_resume <= 4'd0;
+      stage_init_burst <= 1'b0;
+      stage_resume <= 1'b0;
     end else begin
       stage_packet <= framed_packet;
       stage_header <= framed_header;
@@ -196,6 +199,7 @@ module rx_check (
       stage_header_error <= framed_header_error;
       stage_slot_error <= framed_slot_error;
       stage_init <= framed_init;
+      stage_init_burst <= framed_init_burst;
       stage_resume <= framed_resume;
     end
   end
@@ -227,7 +231,7 @@ module rx_check (
       assign clean[0] = 1'b1;
     end else begin : gen_next
       assign writes_before = stage_write_prefix[3*lane-3 +: 3];
-      assign eligible[lane] = receive_up & (!error_abort | (|stage_resume[lane-1:0]));
+      assign eligible[lane] = receive_up & !error_abort;
       assign clean[lane] = !(|hit[lane-1:0]);
     end
 
@@ -284,10 +288,13 @@ module rx_check (
     write_count = written;
   end
 
-  // INIT flits count in any lane while down or in error abort
+  // INIT flits count in any lane while down and at a packet start while up. In error abort
+  // only a pair of INIT groups counts, since a single group may be payload.
   logic [3:0] init_recognized;
+  logic [3:0] framing_good;
 
-  assign init_recognized = stage_init & (~{4{receive_up}} | ~(eligible & clean) | stage_header);
+  assign framing_good = eligible & clean;
+  assign init_recognized = stage_init & (~{4{receive_up}} | (framing_good & stage_header) | (~framing_good & {4{stage_init_burst}}));
 
   // error abort and sequence state
   always_ff @(posedge clk) begin
@@ -297,8 +304,10 @@ module rx_check (
       last_seq <= 3'd0;
       last_frp <= 10'd0;
     end else begin
-      error_abort <= receive_up & ((error_abort & !(|stage_resume)) | (|hit));
-      error_event <= |hit;
+      // The ClearErrorAbort burst ends error abort after its second group, and an error
+      // found within that group belongs to the abort that the burst ends.
+      error_abort <= receive_up & !stage_resume & (error_abort | (|hit));
+      error_event <= !stage_resume & (|hit);
       if (sequenced_found) begin
         last_seq <= sequenced_seq;
         last_frp <= sequenced_frp;

@@ -1,9 +1,10 @@
 // Receive framing: finds the packets in the flit groups that the PHY delivers.
 // The first stage decodes every lane and checks it as a single-flit packet, which
-// finds the IRTRY and INIT flits that count in error abort and while the link is down.
-// The second stage runs the flits-left loop through packet_boundary, marks headers and
-// tails with the class of their packet, detects StartRetry requests and restarts the
-// framing after the ClearErrorAbort flit that ends an error abort.
+// finds the IRTRY and INIT flits, and classes each group as a burst group when it holds
+// nothing but IRTRY flits of one kind, or INIT flits, and zeros. The second stage runs the
+// flits-left loop through packet_boundary, marks headers and tails with the class of their
+// packet, detects StartRetry requests and restarts the framing after a ClearErrorAbort
+// burst. A burst is two such groups in a row, which no packet's payload can form.
 module rx_framer #(
   parameter int TAIL_SLOTS = 4
 ) (
@@ -18,7 +19,6 @@ module rx_framer #(
 
   input  logic         link_up,
   input  logic         error_abort,
-  input  logic         error_event,
 
   output logic         phy_trained,
   output logic         start_retry,
@@ -36,7 +36,8 @@ module rx_framer #(
   output logic [3:0]   framed_header_error,
   output logic [3:0]   framed_slot_error,
   output logic [3:0]   framed_init,
-  output logic [3:0]   framed_resume,
+  output logic         framed_init_burst,
+  output logic         framed_resume,
   output logic         busy
 );
 
@@ -75,6 +76,7 @@ module rx_framer #(
   logic [127:0] decoded_crc_high;
   logic [15:0]  decoded_length;
   logic [3:0]   decoded_null;
+  logic [3:0]   decoded_zero;
   logic [3:0]   decoded_header_error;
   logic [3:0]   decoded_transaction;
   logic [3:0]   decoded_sequenced;
@@ -125,6 +127,7 @@ module rx_framer #(
       decoded_crc_high[32*lane +: 32] <= crc_high;
       decoded_length[4*lane +: 4] <= (transaction_command & length_ok) ? lng : 4'd1;
       decoded_null[lane] <= is_null;
+      decoded_zero[lane] <= !lane_nonzero[lane];
       decoded_header_error[lane] <= is_null ? lane_nonzero[lane] : !length_ok;
       decoded_transaction[lane] <= transaction_command;
       decoded_sequenced[lane] <= transaction_command | (command == CMD_TRET);
@@ -147,26 +150,37 @@ module rx_framer #(
     end
   end
 
-  // error abort restart
-  logic       seeking;
-  logic [3:0] clear_abort_hit;
-  logic [3:0] resume;
-  logic [3:0] after_resume;
+  // burst groups
+  // A group counts when each flit is zero or a good single-flit IRTRY of the kind (INIT for
+  // the INIT groups) and at least one is. A packet has at most seven flits between its
+  // first and its last, and a transaction packet's first flit never passes, so two such
+  // groups in a row always come from the far end's link layer.
+  logic start_retry_group;
+  logic clear_abort_group;
+  logic init_group;
+  logic start_retry_group_q;
+  logic clear_abort_group_q;
+  logic init_group_q;
+  logic start_retry_burst;
+  logic clear_abort_burst;
+  logic init_burst;
 
-  assign clear_abort_hit = {4{phy_trained & seeking}} & decoded_clear_abort;
-  assign resume[0] = clear_abort_hit[0];
-  assign resume[1] = clear_abort_hit[1] & !clear_abort_hit[0];
-  assign resume[2] = clear_abort_hit[2] & !(|clear_abort_hit[1:0]);
-  assign resume[3] = clear_abort_hit[3] & !(|clear_abort_hit[2:0]);
-  assign after_resume = {|resume[2:0], |resume[1:0], resume[0], 1'b0};
+  assign start_retry_group = phy_trained & (&(decoded_start_retry | decoded_zero)) & (|decoded_start_retry);
+  assign clear_abort_group = phy_trained & (&(decoded_clear_abort | decoded_zero)) & (|decoded_clear_abort);
+  assign init_group = phy_trained & (&(decoded_init | decoded_zero)) & (|decoded_init);
+  assign start_retry_burst = start_retry_group & start_retry_group_q;
+  assign clear_abort_burst = clear_abort_group & clear_abort_group_q;
+  assign init_burst = init_group & init_group_q;
 
   always_ff @(posedge clk) begin
-    if (reset | !link_up) begin
-      seeking <= 1'b0;
-    end else if (error_event) begin
-      seeking <= 1'b1;
-    end else if (|resume) begin
-      seeking <= 1'b0;
+    if (reset) begin
+      start_retry_group_q <= 1'b0;
+      clear_abort_group_q <= 1'b0;
+      init_group_q <= 1'b0;
+    end else begin
+      start_retry_group_q <= start_retry_group;
+      clear_abort_group_q <= clear_abort_group;
+      init_group_q <= init_group;
     end
   end
 
@@ -177,10 +191,10 @@ module rx_framer #(
   logic [3:0] lane_start;
   logic [3:0] lane_end;
 
-  assign present = {4{phy_trained}} & (seeking ? after_resume : 4'b1111);
+  assign present = {4{phy_trained}};
 
   packet_boundary u_boundary (
-    .flits_left_in  (seeking ? 4'd0 : flits_left),
+    .flits_left_in  (flits_left),
     .lane_length    (decoded_length),
     .lane_present   (present),
     .lane_start     (lane_start),
@@ -188,10 +202,11 @@ module rx_framer #(
     .flits_left_out (flits_left_next)
   );
 
-  // Framing goes on while the link is down, so the far end's INIT groups keep it aligned
-  // for the packets that follow its link-up.
+  // Framing goes on while the link is down and in error abort, so the far end's INIT groups
+  // keep it aligned for the packets that follow its link-up. A ClearErrorAbort burst starts
+  // it again at the next group.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | clear_abort_burst) begin
       flits_left <= 4'd0;
     end else begin
       flits_left <= flits_left_next;
@@ -278,18 +293,34 @@ module rx_framer #(
   // two or more flits is known only at its tail, two stages on, so we let its header end the
   // run. A corrupted long packet then ends a run as well, which at worst serves a repeated
   // burst once more, and the receiver rejects the packets it has already accepted.
+  // A run acts once. A StartRetry flit at a packet start acts while framing is trusted, and
+  // otherwise only the second group of a whole burst does.
   localparam logic [3:0] RUN_GAP = 4'd8;
 
   logic       in_run;
+  logic       served_q;
   logic [3:0] run_quiet;
   logic       run_flit_seen;
   logic [4:0] run;
+  logic [4:0] served;
   logic [3:0] recognized;
   logic [3:0] request;
   logic [9:0] request_ptr;
 
   assign run_flit_seen = phy_trained & |decoded_start_retry;
   assign run[0] = in_run & (run_quiet < RUN_GAP);
+  assign served[0] = served_q & run[0];
+
+  // Framing is not trusted in error abort, and from a length error on until the checker's
+  // error abort state reaches us. After a ClearErrorAbort burst that state lags two groups,
+  // and what it shows then is older than the burst.
+  logic       lost_q;
+  logic [1:0] resumed_q;
+  logic [4:0] lost;
+  logic       abort_seen;
+
+  assign abort_seen = error_abort & ~(|resumed_q);
+  assign lost[0] = lost_q | abort_seen;
 
   for (genvar lane = 0; lane < 4; lane++) begin : gen_run
     logic start_retry_flit;
@@ -298,8 +329,26 @@ module rx_framer #(
     assign start_retry_flit = phy_trained & decoded_start_retry[lane];
     assign breaker_flit = phy_trained & (decoded_breaker[lane] | (lane_start[lane] & decoded_long[lane]));
     assign run[lane+1] = start_retry_flit | (run[lane] & !breaker_flit);
-    assign recognized[lane] = link_up & start_retry_flit & (error_abort | lane_start[lane]);
-    assign request[lane] = recognized[lane] & !run[lane];
+    assign recognized[lane] = link_up & start_retry_flit & ((lane_start[lane] & !lost[lane]) | start_retry_burst);
+    assign request[lane] = recognized[lane] & !served[lane];
+    assign served[lane+1] = run[lane+1] & (served[lane] | request[lane]);
+    assign lost[lane+1] = lost[lane] | (lane_start[lane] & decoded_header_error[lane]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | !link_up | clear_abort_burst) begin
+      lost_q <= 1'b0;
+    end else begin
+      lost_q <= lost_q | (|(lane_start & decoded_header_error));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      resumed_q <= 2'd0;
+    end else begin
+      resumed_q <= {resumed_q[0], clear_abort_burst};
+    end
   end
 
   // A second request in the same group is newer, so the last one wins.
@@ -315,11 +364,13 @@ module rx_framer #(
   always_ff @(posedge clk) begin
     if (reset) begin
       in_run <= 1'b0;
+      served_q <= 1'b0;
       run_quiet <= RUN_GAP;
       start_retry <= 1'b0;
       start_retry_ptr <= 10'd0;
     end else begin
       in_run <= run[4];
+      served_q <= served[4];
       if (run_flit_seen) begin
         run_quiet <= 4'd0;
       end else if (run_quiet < RUN_GAP) begin
@@ -352,7 +403,8 @@ module rx_framer #(
       framed_header_error <= 4'd0;
       framed_slot_error <= 4'd0;
       framed_init <= 4'd0;
-      framed_resume <= 4'd0;
+      framed_init_burst <= 1'b0;
+      framed_resume <= 1'b0;
       framed_nonzero <= 1'b0;
     end else begin
       framed_packet <= packet;
@@ -365,7 +417,8 @@ module rx_framer #(
       framed_header_error <= lane_start & decoded_header_error;
       framed_slot_error <= slot_error;
       framed_init <= {4{phy_trained}} & decoded_init;
-      framed_resume <= resume;
+      framed_init_burst <= init_burst;
+      framed_resume <= clear_abort_burst;
       framed_nonzero <= decoded_nonzero;
     end
   end

@@ -3,8 +3,10 @@
 // input register to the check register, where the credit loop runs and a skid register keeps the
 // rest of a split group, then to the issue register and to the stamped register, which holds SEQ
 // and FRP. On a replay request we finish the open packet, send the ClearErrorAbort burst and leave
-// the output to the retry buffer until the replay is done. The rest of a packet that was open at
-// tl_tx when the link was cleared is taken and dropped at the port.
+// the output to the retry buffer until the replay is done. Each IRTRY burst fills two groups, and
+// one that serves a request while our own StartRetry is due carries both flags. The rest of a
+// packet that was open at tl_tx when the link was cleared or reset is taken and dropped at the
+// port.
 module tx_stamper #(
   parameter int TAIL_SLOTS = 4
 ) (
@@ -54,7 +56,6 @@ module tx_stamper #(
 
   import phobos_pkg::*;
 
-  localparam logic [2:0] BURST_FLITS = 3'd4;
   localparam logic [2:0] SLOTS = 3'(TAIL_SLOTS);
 
   // Link-layer flit with the header and tail fields it uses
@@ -74,7 +75,9 @@ module tx_stamper #(
   // Packet open at tl_tx
   // We follow the packets as the transaction layer offers them. A clear drops whatever we hold,
   // so a packet still open after the group taken in the clear cycle loses its remaining flits,
-  // which we take and drop until the next flit with its start mark.
+  // which we take and drop until the next flit with its start mark. A link reset may cut a
+  // packet the same way, and the transaction layer is not reset with us, so we leave reset
+  // dropping. A first packet always carries its start mark, so at power-up nothing is lost.
   logic       ready_q;
   logic       port_take;
   logic       port_open_q;
@@ -102,7 +105,7 @@ module tx_stamper #(
   always_ff @(posedge clk) begin
     if (rst) begin
       port_open_q <= 1'b0;
-      dropping_q <= 1'b0;
+      dropping_q <= 1'b1;
     end else begin
       port_open_q <= port_open_next;
       if (clear) begin
@@ -208,8 +211,9 @@ module tx_stamper #(
 
   // Replay and burst state
   logic       open_q;
-  logic [2:0] start_retry_left_q;
-  logic [2:0] clear_abort_left_q;
+  logic       burst_second_q;
+  logic       burst_flag_a_q;
+  logic       burst_flag_b_q;
   logic       start_retry_sent_q;
   logic       request_pending_q;
   logic       replay_request_q;
@@ -228,9 +232,7 @@ module tx_stamper #(
   logic       start_start_retry;
   logic       irtry_group;
   logic       irtry_flag_a;
-  logic [2:0] burst_left;
-  logic [2:0] irtry_count;
-  logic [2:0] burst_left_next;
+  logic       irtry_flag_b;
   logic       hold;
   logic       block_new;
   logic       rrp_differs;
@@ -240,15 +242,14 @@ module tx_stamper #(
   assign replay_phase = replay_request_q | (replay_busy & ~replay_stopping);
   // link_control drops its request one cycle after our sent pulse, so that cycle is ignored.
   assign start_retry_wanted = send_start_retry & ~start_retry_sent_q;
-  assign burst_running = (start_retry_left_q != '0) | (clear_abort_left_q != '0);
+  assign burst_running = burst_second_q;
   assign boundary = link_up & ~open_q & ~burst_running;
   assign start_clear_abort = boundary & request_now & ~replay_phase;
   assign start_start_retry = boundary & ~request_now & start_retry_wanted & ~replay_phase;
   assign irtry_group = burst_running | start_clear_abort | start_start_retry;
-  assign irtry_flag_a = start_start_retry | (start_retry_left_q != '0);
-  assign burst_left = burst_running ? (start_retry_left_q | clear_abort_left_q) : BURST_FLITS;
-  assign irtry_count = (burst_left > SLOTS) ? SLOTS : burst_left;
-  assign burst_left_next = burst_left - irtry_count;
+  // Both kinds carry the last good FRP as RRP, so one burst can be both.
+  assign irtry_flag_a = burst_running ? burst_flag_a_q : start_retry_wanted;
+  assign irtry_flag_b = burst_running ? burst_flag_b_q : start_clear_abort;
   assign hold = burst_running | request_now | start_retry_wanted | replay_phase;
   assign block_new = hold | ~link_up;
   // RRP goes into the tails at the output, so what reaches the wire is never older than what
@@ -328,7 +329,7 @@ module tx_stamper #(
   logic [3:0]   issue_sequenced_tail;
 
   assign init_flit = link_flit(CMD_INIT, init_seen, 1'b0, '0);
-  assign irtry_flit = link_flit(CMD_IRTRY, irtry_flag_a, ~irtry_flag_a, '0);
+  assign irtry_flit = link_flit(CMD_IRTRY, irtry_flag_a, irtry_flag_b, '0);
   assign idle_flit = send_tret ? link_flit(CMD_TRET, 1'b0, 1'b0, return_count)
                                : link_flit(CMD_PRET, 1'b0, 1'b0, '0);
 
@@ -342,7 +343,7 @@ module tx_stamper #(
     assign transaction_data[128*lane + 64 +: 64] = head_eop[lane]
                                                  ? {32'h0, 4'h0, lane_rtc, 23'h0}
                                                  : head_data[128*lane + 64 +: 64];
-    assign irtry_lanes[lane] = 3'(lane) < irtry_count;
+    assign irtry_lanes[lane] = 3'(lane) < SLOTS;
   end
 
   always_comb begin
@@ -443,8 +444,9 @@ module tx_stamper #(
   always_ff @(posedge clk) begin
     if (rst | clear | ~link_up) begin
       open_q <= 1'b0;
-      start_retry_left_q <= '0;
-      clear_abort_left_q <= '0;
+      burst_second_q <= 1'b0;
+      burst_flag_a_q <= 1'b0;
+      burst_flag_b_q <= 1'b0;
       start_retry_sent_q <= 1'b0;
       request_pending_q <= 1'b0;
       replay_request_q <= 1'b0;
@@ -455,16 +457,17 @@ module tx_stamper #(
       if (any_take) begin
         open_q <= ~refused_so_far[3] & open_after;
       end
-      start_retry_left_q <= (irtry_group & irtry_flag_a) ? burst_left_next : '0;
-      clear_abort_left_q <= (irtry_group & ~irtry_flag_a) ? burst_left_next : '0;
-      start_retry_sent_q <= irtry_group & irtry_flag_a & (burst_left_next == '0);
+      burst_second_q <= irtry_group & ~burst_running;
+      burst_flag_a_q <= irtry_flag_a;
+      burst_flag_b_q <= irtry_flag_b;
+      start_retry_sent_q <= burst_running & burst_flag_a_q;
       request_pending_q <= request_now & ~start_clear_abort;
       replay_request_q <= start_clear_abort;
       issued_rrp_valid_q <= irtry_group | send_tret | send_pret | (|(take & head_eop));
       if (issued_rrp_valid_q) begin
         last_rrp_q <= issued_rrp_q;
       end
-      replay_active_q <= request_now | burst_running | replay_phase;
+      replay_active_q <= request_now | irtry_group | replay_phase;
     end
   end
 

@@ -103,3 +103,6 @@ set_false_path -hold -from [get_cells {u_ahb_regs.cfg_req_q u_ahb_regs.status_re
 # takes the name of the net it drives, so the bound names the synchronizer alone.
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks link_clk] -to [get_cells u_ahb_regs.u_link_reset_sync.stage1_q]
 set_false_path -hold -from [get_clocks link_clk] -to [get_cells u_ahb_regs.u_link_reset_sync.stage1_q]
+# The link-up state enters the same way, for the LINK_DOWN that a link reset raises.
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks link_clk] -to [get_cells u_ahb_regs.u_link_up_sync.stage1_q]
+set_false_path -hold -from [get_clocks link_clk] -to [get_cells u_ahb_regs.u_link_up_sync.stage1_q]

@@ -46,8 +46,8 @@ to_ns = "workload_end_ns"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.cfg_req_q", "u_ahb_regs.status_req_q", "u_ahb_regs.cfg_ack_q", "u_ahb_regs.status_ack_q", "link_rst"]
-reason = "four-phase request and acknowledge of the CTRL pull and the status push, and the link-domain reset state, each through a two-flop sync_cell"
+from = ["u_ahb_regs.cfg_req_q", "u_ahb_regs.status_req_q", "u_ahb_regs.cfg_ack_q", "u_ahb_regs.status_ack_q", "link_rst", "link_up"]
+reason = "four-phase request and acknowledge of the CTRL pull and the status push, and the link-domain reset and link-up states, each through a two-flop sync_cell"
 
 [[crossing]]
 scheme = "qualified"

@@ -244,12 +244,14 @@ module tx_stamper #(
   assign start_retry_wanted = send_start_retry & ~start_retry_sent_q;
   assign burst_running = burst_second_q;
   assign boundary = link_up & ~open_q & ~burst_running;
-  assign start_clear_abort = boundary & request_now & ~replay_phase;
+  // A request that comes while our own StartRetry burst runs starts a burst of both kinds in
+  // place of its second group, since the far end has its two StartRetry groups by then.
+  assign start_clear_abort = link_up & ~open_q & request_now & ~replay_phase & (~burst_running | ~burst_flag_b_q);
   assign start_start_retry = boundary & ~request_now & start_retry_wanted & ~replay_phase;
   assign irtry_group = burst_running | start_clear_abort | start_start_retry;
   // Both kinds carry the last good FRP as RRP, so one burst can be both.
   assign irtry_flag_a = burst_running ? burst_flag_a_q : start_retry_wanted;
-  assign irtry_flag_b = burst_running ? burst_flag_b_q : start_clear_abort;
+  assign irtry_flag_b = start_clear_abort | (burst_running & burst_flag_b_q);
   assign hold = burst_running | request_now | start_retry_wanted | replay_phase;
   assign block_new = hold | ~link_up;
   // RRP goes into the tails at the output, so what reaches the wire is never older than what
@@ -457,10 +459,10 @@ module tx_stamper #(
       if (any_take) begin
         open_q <= ~refused_so_far[3] & open_after;
       end
-      burst_second_q <= irtry_group & ~burst_running;
+      burst_second_q <= irtry_group & (~burst_running | start_clear_abort);
       burst_flag_a_q <= irtry_flag_a;
       burst_flag_b_q <= irtry_flag_b;
-      start_retry_sent_q <= burst_running & burst_flag_a_q;
+      start_retry_sent_q <= burst_running & burst_flag_a_q & ~start_clear_abort;
       request_pending_q <= request_now & ~start_clear_abort;
       replay_request_q <= start_clear_abort;
       issued_rrp_valid_q <= irtry_group | send_tret | send_pret | (|(take & head_eop));

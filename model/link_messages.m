@@ -4,10 +4,19 @@
 -- SEQ and pointers count modulo 3, channels hold two messages, and the retry timer expires
 -- only once the answer to the last burst has arrived or been corrupted. Packets are whole
 -- messages, so flit framing, lanes, group splits and latency are left to retry_pipeline.m and
--- the reference model. Channels corrupt (a corruption may swallow the next message, as a
--- misframed header does) but never lose a message silently. A run of NULL flits long enough
--- for a timer expiry is one GAP message. INIT_GUARD is modelled by its effect: it covers every
--- INIT flit sent within one round trip of the event that starts it.
+-- the reference model. An IRTRY message is one burst group, or both groups of a burst, and an
+-- INIT message is one INIT group. Channels corrupt (a corruption may swallow the next message,
+-- as a misframed header does, or only the second group of a burst) but never lose a message
+-- silently. A run of NULL flits long enough for a timer expiry is one GAP message. INIT_GUARD
+-- is modelled by its effect: it covers every INIT flit sent within one round trip of the event
+-- that starts it.
+--
+-- Payload is free data, so a transaction packet seen in error abort may hold a group that passes
+-- as a burst group or an INIT group of any kind, pointer or flag. It lies between the group of
+-- the packet's header and the group of its tail, which never pass. SINGLE_FLIT 1, 2 and 3 let
+-- every single good IRTRY or INIT flit act in error abort, with payload that looks like a
+-- ClearErrorAbort, an INIT or a StartRetry flit, and the check must then fail.
+--
 -- CONFIG 0 checks up to two faults while both ends are up, CONFIG 1 a reset followed by at
 -- most one fault, both with bursts of one message, and CONFIG 2 the return to idle after one
 -- fault or one reset, with bursts of two messages.
@@ -20,7 +29,9 @@ const
   CHANNEL_DEPTH: 2;
   RETRY_LIMIT: 2;
   CONFIG: 0;
+  SINGLE_FLIT: 0;
   BURST: CONFIG = 2 ? 2 : 1;
+  BURST_GROUPS: 2 / BURST;
   FAULT_BUDGET: CONFIG = 2 ? 1 : 2;
   RESET_BUDGET: CONFIG = 0 ? 0 : 1;
   IDLE_CHECK: CONFIG = 2;
@@ -38,6 +49,7 @@ type
   Epoch: 0..EPOCH_COUNT-1;
 
   Kind: enum { INIT, PACKET, TRET, PRET, IRTRY, CORRUPT, GAP };
+  Look: enum { NO_LOOK, LOOK_CLEAR, LOOK_INIT, LOOK_START_RETRY, LOOK_BOTH };
 
   Message: record
     kind: Kind;
@@ -54,6 +66,7 @@ type
     old: boolean;
     guarded: boolean;
     from_init: boolean;
+    torn: boolean;
   end;
 
   Channel: record
@@ -87,6 +100,7 @@ type
     rrp_sent: Pointer;
     tx_mode: TxMode;
     burst_left: 0..BURST;
+    both_flags: boolean;
     replay_index: 0..RETRY_FLITS;
     next_tag: Tag;
     last_start_retry: boolean;
@@ -96,6 +110,9 @@ type
     buffered: Tokens;
     expected_tag: Tag;
     abort: boolean;
+    prior_start_retry: boolean;
+    prior_clear_abort: boolean;
+    prior_init: boolean;
     start_retry_request: boolean;
     start_retry_left: 0..BURST;
     timer: boolean;
@@ -153,18 +170,18 @@ var offset: 0..RETRY_FLITS;
 var sum: 0..RETRY_FLITS*MAX_LENGTH;
 begin
   offset := (p + RETRY_FLITS - ack_pointer(e)) % RETRY_FLITS;
+  if offset = 0 then
+    return 0;
+  endif;
   sum := 0;
   for k: 0..RETRY_FLITS-1 do
-    if sum = offset then
-      return k;
-    endif;
-    if k < e.entries then
+    if k < e.entries & sum < offset then
       sum := sum + e.entry[k].length;
+      if sum = offset then
+        return k + 1;
+      endif;
     endif;
   endfor;
-  if sum = offset & e.entries = RETRY_FLITS then
-    return RETRY_FLITS;
-  endif;
   return -1;
 end;
 
@@ -196,6 +213,7 @@ begin
   m.old := false;
   m.guarded := e.echo;
   m.from_init := kind = INIT;
+  m.torn := false;
 end;
 
 procedure corrupt(var m: Message);
@@ -231,6 +249,7 @@ begin
   e.rrp_sent := 0;
   e.tx_mode := NEW_TRAFFIC;
   e.burst_left := 0;
+  e.both_flags := false;
   e.replay_index := 0;
   e.next_tag := 0;
   e.last_start_retry := false;
@@ -239,6 +258,9 @@ begin
   e.buffered := 0;
   e.expected_tag := 0;
   e.abort := false;
+  e.prior_start_retry := false;
+  e.prior_clear_abort := false;
+  e.prior_init := false;
   e.start_retry_request := false;
   e.start_retry_left := 0;
   e.timer := false;
@@ -308,6 +330,18 @@ begin
   e.credits := e.credits + rtc;
 end;
 
+procedure send_irtry(var e: EndState; var c: Channel; start_retry: boolean; clear_abort: boolean);
+var m: Message;
+begin
+  blank(m, IRTRY, e);
+  m.flag_a := start_retry;
+  m.flag_b := clear_abort;
+  m.rrp := e.rx_frp;
+  push(c, m);
+  e.rrp_sent := e.rx_frp;
+  e.last_start_retry := start_retry;
+end;
+
 -- transmitter: what one end sends next, offer = 0 means no transaction packet offered
 function tx_has_work(e: EndState; offer: 0..MAX_LENGTH): boolean;
 var limit: Flits;
@@ -347,43 +381,39 @@ begin
     return;
   endif;
 
-  -- own StartRetry burst
-  if e.start_retry_request & e.start_retry_left = 0 then
-    if e.last_start_retry then
-      blank(m, GAP, e);
-      push(c, m);
-      e.last_start_retry := false;
-      return;
-    endif;
-    e.start_retry_request := false;
-    e.start_retry_left := BURST;
-  endif;
+  -- own StartRetry burst under way
   if e.start_retry_left > 0 then
-    blank(m, IRTRY, e);
-    m.flag_a := true;
-    m.flag_b := false;
-    m.rrp := e.rx_frp;
-    push(c, m);
-    e.rrp_sent := e.rx_frp;
+    send_irtry(e, c, true, false);
     e.start_retry_left := e.start_retry_left - 1;
-    e.last_start_retry := true;
     if e.start_retry_left = 0 then
       e.timer := true;
     endif;
     return;
   endif;
-  e.last_start_retry := false;
 
-  -- ClearErrorAbort burst
-  if e.tx_mode = CLEAR_BURST then
-    blank(m, IRTRY, e);
-    m.flag_a := false;
-    m.flag_b := true;
-    m.rrp := e.rx_frp;
+  -- The far end takes StartRetry flits without a gap between them as one run, so a new
+  -- StartRetry burst waits for a gap after the last one.
+  if e.start_retry_request & e.last_start_retry
+     & (e.tx_mode = NEW_TRAFFIC | e.tx_mode = CLEAR_BURST & e.burst_left = BURST) then
+    blank(m, GAP, e);
     push(c, m);
-    e.rrp_sent := e.rx_frp;
+    e.last_start_retry := false;
+    return;
+  endif;
+
+  -- ClearErrorAbort burst, carrying the own StartRetry burst when that is due
+  if e.tx_mode = CLEAR_BURST then
+    if e.burst_left = BURST then
+      e.both_flags := e.start_retry_request;
+      e.start_retry_request := false;
+    endif;
+    send_irtry(e, c, e.both_flags, true);
     e.burst_left := e.burst_left - 1;
     if e.burst_left = 0 then
+      if e.both_flags then
+        e.timer := true;
+      endif;
+      e.both_flags := false;
       if e.entries > 0 then
         e.tx_mode := REPLAY;
         e.replay_index := 0;
@@ -393,6 +423,18 @@ begin
     endif;
     return;
   endif;
+
+  -- own StartRetry burst, outside a replay
+  if e.start_retry_request & e.tx_mode = NEW_TRAFFIC then
+    e.start_retry_request := false;
+    e.start_retry_left := BURST - 1;
+    send_irtry(e, c, true, false);
+    if e.start_retry_left = 0 then
+      e.timer := true;
+    endif;
+    return;
+  endif;
+  e.last_start_retry := false;
 
   -- replay
   if e.tx_mode = REPLAY then
@@ -454,19 +496,158 @@ begin
   e.rrp_sent := e.rx_frp;
 end;
 
--- replay request with pointer p
+-- Replay request with pointer p. A ClearErrorAbort burst under way is sent to its end, and the
+-- replay then starts from p.
 procedure serve_start_retry(var e: EndState; p: Pointer);
 begin
   release(e, p);
-  e.tx_mode := CLEAR_BURST;
-  e.burst_left := BURST;
+  if e.tx_mode != CLEAR_BURST then
+    e.tx_mode := CLEAR_BURST;
+    e.burst_left := BURST;
+  endif;
   e.replay_index := 0;
 end;
 
--- receiver: one message at the head of the channel
-procedure receive(var e: EndState; var c: Channel);
-var m: Message;
+-- INIT while up, which clears the link unless the link-up guard covers it
+procedure init_while_up(var e: EndState; m: Message; payload: boolean);
+begin
+  if !m.flag_a then
+    assert !payload "link cleared by a packet's payload";
+    clear_end(e, STEP2);
+    e.peer_epoch := m.epoch;
+  elsif !e.guard then
+    assert !payload "link cleared by a packet's payload";
+    -- the far end is still down, so it counts as an INIT with FLAG_A = 1 received at step 3
+    clear_end(e, STEP2);
+    e.peer_epoch := m.epoch;
+    e.init_set_received := true;
+  endif;
+end;
+
+procedure forget_groups(var e: EndState);
+begin
+  e.prior_start_retry := false;
+  e.prior_clear_abort := false;
+  e.prior_init := false;
+end;
+
+procedure end_abort(var e: EndState);
+begin
+  e.abort := false;
+  e.start_retry_request := false;
+  e.timer := false;
+  e.attempts := 0;
+  forget_groups(e);
+end;
+
+-- receiver, up and not in error abort: one message or burst group
+procedure receive_up(var e: EndState; m: Message; forged: boolean);
 var ok: boolean;
+begin
+  switch m.kind
+  case INIT:
+    init_while_up(e, m, false);
+  case IRTRY:
+    if m.flag_a then
+      if !e.in_run then
+        e.in_run := true;
+        serve_start_retry(e, m.rrp);
+      endif;
+    else
+      e.in_run := false;
+      release(e, m.rrp);
+    endif;
+  case CORRUPT:
+    enter_abort(e);
+  case GAP:
+    e.in_run := false;
+  case PACKET, TRET:
+    e.in_run := false;
+    ok := m.seq = (e.rx_seq + 1) % SEQ_COUNT & m.frp = (e.rx_frp + m.length) % RETRY_FLITS;
+    if m.kind = PACKET & e.buffered + m.length > INPUT_FLITS then
+      ok := false;
+    endif;
+    if !ok then
+      enter_abort(e);
+      return;
+    endif;
+    e.rx_seq := m.seq;
+    e.rx_frp := m.frp;
+    if m.kind = PACKET then
+      assert !forged "packet delivered that the far end never sent";
+      assert m.epoch = e.peer_epoch "packet from another session delivered";
+      assert m.tag = e.expected_tag "packet delivered out of order, twice or changed";
+      e.expected_tag := (e.expected_tag + 1) % TAG_COUNT;
+      e.buffered := e.buffered + m.length;
+    endif;
+    take_credits(e, m.rtc);
+    release(e, m.rrp);
+  case PRET:
+    e.in_run := false;
+    release(e, m.rrp);
+  endswitch;
+end;
+
+-- receiver in error abort: a group that is not a burst or INIT group
+procedure abort_other(var e: EndState; m: Message);
+begin
+  forget_groups(e);
+  if m.kind != CORRUPT then
+    e.in_run := false;
+  endif;
+end;
+
+-- receiver in error abort: a burst or INIT group, which acts only as the second of two
+-- consecutive groups of its kind (or alone under SINGLE_FLIT)
+procedure abort_group(var e: EndState; m: Message; payload: boolean);
+var start_retry: boolean;
+var clear_abort: boolean;
+var init_group: boolean;
+begin
+  start_retry := m.kind = IRTRY & m.flag_a;
+  clear_abort := m.kind = IRTRY & m.flag_b;
+  init_group := m.kind = INIT;
+
+  if init_group & (e.prior_init | SINGLE_FLIT > 0) then
+    init_while_up(e, m, payload);
+    if e.link != UP then
+      return;
+    endif;
+  endif;
+
+  if start_retry then
+    if (e.prior_start_retry | SINGLE_FLIT > 0) & !e.in_run then
+      e.in_run := true;
+      serve_start_retry(e, m.rrp);
+    endif;
+  else
+    e.in_run := false;
+  endif;
+
+  if clear_abort & (e.prior_clear_abort | SINGLE_FLIT > 0) then
+    end_abort(e);
+  else
+    e.prior_start_retry := start_retry;
+    e.prior_clear_abort := clear_abort;
+    e.prior_init := init_group;
+  endif;
+end;
+
+procedure receive_group(var e: EndState; m: Message);
+begin
+  if !e.abort then
+    receive_up(e, m, false);
+  elsif m.kind = IRTRY | m.kind = INIT then
+    abort_group(e, m, false);
+  else
+    abort_other(e, m);
+  endif;
+end;
+
+-- receiver: one message at the head of the channel, with a packet's payload seen as look
+procedure receive(var e: EndState; var c: Channel; look: Look; detail: Pointer);
+var m: Message;
+var copy: Message;
 begin
   m := c.slot[0];
   pop(c);
@@ -490,78 +671,48 @@ begin
     return;
   endif;
 
-  -- INIT while up or in error abort
-  if m.kind = INIT then
-    if !m.flag_a then
-      clear_end(e, STEP2);
-      e.peer_epoch := m.epoch;
-    elsif !e.guard then
-      -- the far end is still down, so it counts as an INIT with FLAG_A = 1 received at step 3
-      clear_end(e, STEP2);
-      e.peer_epoch := m.epoch;
-      e.init_set_received := true;
+  -- burst groups, the second one maybe corrupted
+  if m.kind = IRTRY then
+    for group: 1..BURST_GROUPS do
+      receive_group(e, m);
+    endfor;
+    if m.torn then
+      copy := m;
+      corrupt(copy);
+      receive_group(e, copy);
     endif;
     return;
   endif;
 
-  -- StartRetry runs
-  if m.kind = IRTRY & m.flag_a then
-    if !e.in_run then
-      e.in_run := true;
-      serve_start_retry(e, m.rrp);
-    endif;
-    return;
-  endif;
-  if m.kind = CORRUPT then
-    if !e.abort then
-      enter_abort(e);
-    endif;
-    return;
-  endif;
-  if m.kind = GAP then
-    e.in_run := false;
-    return;
-  endif;
-  e.in_run := false;
-
-  -- error abort drops everything but ClearErrorAbort
-  if e.abort then
-    if m.kind = IRTRY & m.flag_b then
-      e.abort := false;
-      e.start_retry_request := false;
-      e.timer := false;
-      e.attempts := 0;
-    endif;
-    return;
-  endif;
-
-  switch m.kind
-  case PACKET, TRET:
-    ok := m.seq = (e.rx_seq + 1) % SEQ_COUNT & m.frp = (e.rx_frp + m.length) % RETRY_FLITS;
-    if m.kind = PACKET & e.buffered + m.length > INPUT_FLITS then
-      ok := false;
-    endif;
-    if !ok then
-      enter_abort(e);
+  -- payload in error abort: the header's group, a group that passes as look, the tail's group
+  if e.abort & look != NO_LOOK then
+    abort_other(e, m);
+    copy := m;
+    copy.kind := look = LOOK_INIT ? INIT : IRTRY;
+    copy.flag_a := look = LOOK_INIT ? detail = 1 : look = LOOK_START_RETRY | look = LOOK_BOTH;
+    copy.flag_b := look = LOOK_CLEAR | look = LOOK_BOTH;
+    copy.rrp := detail;
+    abort_group(e, copy, true);
+    if e.link != UP then
       return;
     endif;
-    e.rx_seq := m.seq;
-    e.rx_frp := m.frp;
-    if m.kind = PACKET then
-      assert m.epoch = e.peer_epoch "packet from another session delivered";
-      assert m.tag = e.expected_tag "packet delivered out of order, twice or changed";
-      e.expected_tag := (e.expected_tag + 1) % TAG_COUNT;
-      e.buffered := e.buffered + m.length;
+    if e.abort then
+      abort_other(e, m);
+    else
+      -- framing restarts after the look-alike, and the next payload flit happens to pass as a
+      -- single-flit transaction packet that follows the last good one
+      copy := m;
+      copy.length := 1;
+      copy.seq := (e.rx_seq + 1) % SEQ_COUNT;
+      copy.frp := (e.rx_frp + 1) % RETRY_FLITS;
+      copy.rrp := ack_pointer(e);
+      copy.rtc := 0;
+      receive_up(e, copy, true);
     endif;
-    take_credits(e, m.rtc);
-    release(e, m.rrp);
-  case PRET:
-    release(e, m.rrp);
-  case IRTRY:
-    release(e, m.rrp);
-  else
-    error "unexpected message";
-  endswitch;
+    return;
+  endif;
+
+  receive_group(e, m);
 end;
 
 -- The timer expires only once the far end's answer to the last burst has arrived or been lost.
@@ -625,6 +776,12 @@ begin
 end;
 
 -- rules
+function fault_possible(): boolean;
+begin
+  return faults_left > RESET_BUDGET - resets_left & (CONFIG != 1 | resets_left = 0)
+       & (CONFIG != 0 | side[0].link = UP & side[1].link = UP);
+end;
+
 ruleset i: EndId; offer: 0..MAX_LENGTH do
   rule "transmit"
     wire[i].count < CHANNEL_DEPTH & tx_has_work(side[i], offer)
@@ -647,12 +804,38 @@ ruleset i: EndId do
   var was_up: boolean;
   begin
     was_up := side[i].link = UP;
-    receive(side[i], wire[1 - i]);
+    receive(side[i], wire[1 - i], NO_LOOK, 0);
     if !was_up & side[i].link = UP then
       start_guard(i);
     endif;
   end;
+endruleset;
 
+-- Payload is seen as link-layer flits only by a receiver in error abort. The two-group rule is
+-- tried with a group that passes as a burst group of both kinds and with INIT groups, and
+-- SINGLE_FLIT 1 to 3 each try one look. The detail is the RRP of an IRTRY look-alike or the
+-- FLAG_A of an INIT one.
+function look_possible(look: Look; detail: Pointer): boolean;
+begin
+  switch SINGLE_FLIT
+  case 0: return look = LOOK_BOTH | look = LOOK_INIT & detail <= 1;
+  case 1: return look = LOOK_CLEAR & detail = 0;
+  case 2: return look = LOOK_INIT & detail <= 1;
+  else return look = LOOK_START_RETRY;
+  endswitch;
+end;
+
+ruleset i: EndId; look: Look; detail: Pointer do
+  rule "receive a packet whose payload looks like link-layer flits"
+    side[i].abort & wire[1 - i].count > 0 & wire[1 - i].slot[0].kind = PACKET & side[i].link = UP
+    & look_possible(look, detail)
+  ==>
+  begin
+    receive(side[i], wire[1 - i], look, detail);
+  end;
+endruleset;
+
+ruleset i: EndId do
   -- The far end's first flits after link-up have arrived once its last INIT has, unless that
   -- INIT had FLAG_A = 1 and this end has still to answer it.
   rule "far end link-up heard"
@@ -704,8 +887,7 @@ ruleset i: EndId do
   end;
 
   rule "flit corrupted"
-    faults_left > RESET_BUDGET - resets_left & (CONFIG != 1 | resets_left = 0)
-    & (CONFIG != 0 | side[0].link = UP & side[1].link = UP) & wire[i].count > 0 & wire[i].slot[0].kind != CORRUPT
+    fault_possible() & wire[i].count > 0 & wire[i].slot[0].kind != CORRUPT
   ==>
   begin
     faults_left := faults_left - 1;
@@ -713,13 +895,20 @@ ruleset i: EndId do
   end;
 
   rule "corrupted header swallows the next message"
-    faults_left > RESET_BUDGET - resets_left & (CONFIG != 1 | resets_left = 0)
-    & (CONFIG != 0 | side[0].link = UP & side[1].link = UP) & wire[i].count > 1
+    fault_possible() & wire[i].count > 1
   ==>
   begin
     faults_left := faults_left - 1;
     pop(wire[i]);
     corrupt(wire[i].slot[0]);
+  end;
+
+  rule "second group of a burst corrupted"
+    BURST_GROUPS = 2 & fault_possible() & wire[i].count > 0 & wire[i].slot[0].kind = IRTRY & !wire[i].slot[0].torn
+  ==>
+  begin
+    faults_left := faults_left - 1;
+    wire[i].slot[0].torn := true;
   end;
 endruleset;
 
@@ -743,42 +932,43 @@ begin
        & side[0].peer_epoch = side[1].epoch & side[1].peer_epoch = side[0].epoch;
 end;
 
--- Flits of the sender's retry buffer that the receiver has not accepted yet, -1 when undefined.
-function unaccepted(sender: EndState; receiver: EndState; transactions: boolean): -1..RETRY_FLITS*INPUT_FLITS;
-var first: -1..RETRY_FLITS;
-var sum: 0..RETRY_FLITS*INPUT_FLITS;
+-- Each end's retry buffer from the first entry that the far end has not accepted yet must
+-- match the far end's pointers and SEQ, and account for the tokens in flight.
+function ends_agree(): boolean;
+var first: array [EndId] of -1..RETRY_FLITS;
+var flits: array [EndId] of 0..RETRY_FLITS*MAX_LENGTH;
+var tokens: array [EndId] of 0..RETRY_FLITS*INPUT_FLITS;
 begin
-  first := entries_before(sender, receiver.rx_frp);
-  if first < 0 then
-    return -1;
-  endif;
-  sum := 0;
-  for k: 0..RETRY_FLITS-1 do
-    if k >= first & k < sender.entries then
-      if transactions & sender.entry[k].transaction then
-        sum := sum + sender.entry[k].length;
-      elsif !transactions then
-        sum := sum + sender.entry[k].rtc;
-      endif;
-    endif;
+  for i: EndId do
+    first[i] := entries_before(side[i], side[1 - i].rx_frp);
   endfor;
-  return sum;
+  assert first[0] >= 0 & first[1] >= 0 "retry buffer and receiver pointers agree";
+
+  for i: EndId do
+    assert side[1 - i].rx_seq = (side[i].tx_seq + SEQ_COUNT * 2 - (side[i].entries - first[i])) % SEQ_COUNT
+      "receiver SEQ follows the sender";
+    flits[i] := 0;
+    tokens[i] := 0;
+    for k: 0..RETRY_FLITS-1 do
+      if k >= first[i] & k < side[i].entries then
+        alias entry: side[i].entry[k] do
+          if entry.transaction then
+            flits[i] := flits[i] + entry.length;
+          endif;
+          tokens[i] := tokens[i] + entry.rtc;
+        endalias;
+      endif;
+    endfor;
+  endfor;
+  for i: EndId do
+    assert side[i].credits + flits[i] + side[1 - i].buffered + side[1 - i].owed + tokens[1 - i] = INPUT_FLITS
+      "tokens: credits + in flight + buffered + owed = input buffer";
+  endfor;
+  return true;
 end;
 
-invariant "retry buffer and receiver pointers agree"
-  paired() -> (entries_before(side[0], side[1].rx_frp) >= 0 & entries_before(side[1], side[0].rx_frp) >= 0);
-
-invariant "tokens: credits + in flight + buffered + owed = input buffer"
-  paired() -> forall i: EndId do
-    side[i].credits + unaccepted(side[i], side[1 - i], true) + side[1 - i].buffered + side[1 - i].owed
-      + unaccepted(side[1 - i], side[i], false) = INPUT_FLITS
-  endforall;
-
-invariant "receiver SEQ follows the sender"
-  paired() -> forall i: EndId do
-    entries_before(side[i], side[1 - i].rx_frp) < 0
-    | side[1 - i].rx_seq = (side[i].tx_seq + SEQ_COUNT * 2 - (side[i].entries - entries_before(side[i], side[1 - i].rx_frp))) % SEQ_COUNT
-  endforall;
+invariant "paired ends agree"
+  paired() -> ends_agree();
 
 liveness "link returns to idle"
   !IDLE_CHECK | paired() & forall i: EndId do

@@ -1,19 +1,20 @@
 -- Phobos-LL replay path of one block, cycle by cycle, from StartRetry at phy_rx_data to phy_tx_data
 --
 -- Left out: data, credits and tokens (a header may be refused in any cycle, as a credit or tail-slot
--- split would do), PRET and TRET insertion, and the block's own StartRetry bursts, which start only
--- at a group boundary with no request pending and so end before an open packet could delay the
--- ClearErrorAbort burst. A transaction group either ends with the open packet or is full, and
--- a split refuses all new packets of the group. Replayed packet boundaries are chosen freely
--- within the kept flits. TAIL_SLOTS is 2, which gives the longest bursts and the replay cuts.
--- The receive side is a three-cycle delay from phy_rx_data to rx_start_retry.
+-- split or a due StartRetry burst would do), and PRET and TRET insertion. A transaction group either
+-- ends with the open packet or is full, and a split refuses all new packets of the group. Replayed
+-- packet boundaries are chosen freely within the kept flits. Every IRTRY burst is two groups. The
+-- block's own StartRetry burst may start at any packet boundary outside a replay with no request
+-- pending. A request served while it is due sends a ClearErrorAbort burst with both flags, which
+-- is timed as any ClearErrorAbort burst. TAIL_SLOTS is 2, which gives the most replay cuts. The
+-- receive side is a three-cycle delay from phy_rx_data to rx_start_retry, from the first group of
+-- a burst or, for a request in error abort, from its second group.
 
 const
   TAIL_SLOTS: 2;
   RETRY_FLITS: 12;
   MAX_LENGTH: 9;
-  BURST_FLITS: 4;
-  CLEAR_GROUPS: (BURST_FLITS + TAIL_SLOTS - 1) / TAIL_SLOTS;
+  BURST_GROUPS: 2;
   BOUND_OPEN: 12;
   BOUND_IDLE: 9;
   HORIZON: 13;
@@ -52,7 +53,10 @@ var
 
   -- stamper control
   open_left: Left;
-  clear_abort_left: 0..BURST_FLITS;
+  own_due: boolean;
+  acknowledge: boolean;
+  clear_abort_left: 0..BURST_GROUPS;
+  start_retry_left: 0..BURST_GROUPS;
   request_pending: boolean;
   replay_request: boolean;
 
@@ -79,7 +83,7 @@ var
   since: 0..HORIZON;
   acted: boolean;
   idle_at_request: boolean;
-  clear_seen: 0..CLEAR_GROUPS;
+  clear_seen: 0..BURST_GROUPS;
 
 function group_flits(g: Group): 0..8;
 begin
@@ -120,10 +124,12 @@ begin
   switch s.kind
   case NEW_GROUP:
     error "new traffic after the request was acted on and before its replay";
+  case START_RETRY_GROUP:
+    error "own StartRetry burst after the request was acted on and before its replay";
   case CLEAR_GROUP:
     clear_seen := clear_seen + 1;
   case REPLAY_GROUP:
-    assert clear_seen = CLEAR_GROUPS "replay before the whole ClearErrorAbort burst";
+    assert clear_seen = BURST_GROUPS "replay before the whole ClearErrorAbort burst";
     assert since <= BOUND_OPEN "first replayed flit later than the bound";
     assert !idle_at_request | since <= BOUND_IDLE "first replayed flit late with no open packet";
     timing := false;
@@ -131,38 +137,59 @@ begin
   endswitch;
 end;
 
+-- The own StartRetry burst, when due, goes out at a packet boundary outside a replay with no
+-- request to serve. Only a burst that starts while a request is timed can delay its replay,
+-- and any other is idle time to the model.
+function own_burst_can_start(): boolean;
+begin
+  return timing & open_left = 0 & clear_abort_left = 0 & start_retry_left = 0 & !request_pending
+       & !rx_start_retry & !replay_request & !(replay_busy & !(stopping & group_lanes >= flits_left));
+end;
+
+-- events that take effect at the next link_clk edge
+rule "own StartRetry burst due"
+  !own_due & own_burst_can_start()
+==>
+begin
+  own_due := true;
+end;
+
+rule "far end acknowledges a kept flit"
+  !acknowledge & kept > 0 & !replay_busy & !replay_request & !timing
+==>
+begin
+  acknowledge := true;
+end;
+
 -- offer 0 hands over no new packet, offer c > 0 fills the group with new packets, the last
 -- with choice_left(c - 1) flits to come. Replay choice c < 4 frames the replayed group with
 -- choice_left(c) flits to come, and c >= 4 cuts it after c - 2 lanes.
-ruleset start_retry: boolean; offer: 0..4; refuse: boolean; acknowledge: boolean; replay_choice: 0..5 do
+ruleset start_retry: boolean; offer: 0..4; refuse: boolean; replay_choice: 0..5 do
   alias offer_new: offer > 0; offer_choice: (offer > 0 ? offer - 1 : 0);
         cut_lanes: (replay_choice >= 4 ? replay_choice - 2 : 0); frame_choice: (replay_choice >= 4 ? 0 : replay_choice) do
   rule "link_clk"
-    -- a request is one StartRetry run, and runs are at least three cycles apart
-    (start_retry -> !rx_stage[1] & !rx_stage[2])
-    -- the transaction layer hands over a group only while ready, continuing an open packet first
-    & (!ready -> !offer_new & choice_left(offer_choice) = 0)
-    & (ready & tl_left >= 4 -> !offer_new & choice_left(offer_choice) = 0)
-    & (acknowledge -> kept > 0 & !replay_busy & !replay_request & !timing)
     -- replay framing: cut_lanes sent of a group cut at the tail slots, or the open flits after it
-    & (group_lanes = 0 -> cut_lanes = 0 & choice_left(frame_choice) = 0)
-    & (group_lanes > 0 & flits_left >= group_lanes -> cut_lanes = 0 & frame_choice = 0)
-    & (group_lanes > 0 & flits_left < group_lanes ->
+    ((group_lanes = 0 | flits_left >= group_lanes) ? replay_choice = 0 :
          choice_left(frame_choice) <= read_lanes + unread
          & (cut_lanes > 0 -> !stopping & choice_left(frame_choice) = 0 & cut_lanes >= TAIL_SLOTS & cut_lanes >= flits_left
               & cut_lanes < group_lanes & (flits_left > 0 ? 1 : 0) + group_lanes - flits_left > TAIL_SLOTS))
+    & (refuse -> (group_flits(skid) > 0 ? skid.fresh : check.fresh) > 0)
+    -- the transaction layer hands over a group only while ready, continuing an open packet first
+    & (!ready | tl_left >= 4 -> offer = 0)
+    -- a request is one StartRetry run, and runs are at least three cycles apart
+    & (start_retry -> !rx_stage[1] & !rx_stage[2])
   ==>
   var request_now: boolean;
   var replay_phase: boolean;
   var burst_running: boolean;
   var boundary: boolean;
   var start_clear_abort: boolean;
+  var own: boolean;
   var hold: boolean;
   var head: Group;
   var head_is_skid: boolean;
   var taken: Group;
   var remainder: Group;
-  var irtry_count: Lanes;
   var next_issue: Stage;
   var stop_done: boolean;
   var cut: boolean;
@@ -176,17 +203,20 @@ ruleset start_retry: boolean; offer: 0..4; refuse: boolean; acknowledge: boolean
   begin
     -- the request reaches the stamper in cycle 3
     if rx_start_retry & timing & since = 3 then
-      idle_at_request := open_left = 0 & clear_abort_left = 0 & !request_pending & !replay_request & !replay_busy;
+      idle_at_request := open_left = 0 & clear_abort_left = 0 & start_retry_left = 0 & !request_pending
+                       & !replay_request & !replay_busy;
     endif;
 
     -- stamper
+    own := own_due;
+    own_due := false;
     request_now := request_pending | rx_start_retry;
     stop_done := stopping & group_lanes >= flits_left;
     replay_phase := replay_request | replay_busy & !stop_done;
-    burst_running := clear_abort_left > 0;
+    burst_running := clear_abort_left > 0 | start_retry_left > 0;
     boundary := open_left = 0 & !burst_running;
     start_clear_abort := boundary & request_now & !replay_phase;
-    hold := burst_running | request_now | replay_phase;
+    hold := burst_running | request_now | replay_phase | own;
 
     head_is_skid := group_flits(skid) > 0;
     head := head_is_skid ? skid : check;
@@ -206,13 +236,16 @@ ruleset start_retry: boolean; offer: 0..4; refuse: boolean; acknowledge: boolean
     assert taken.cont <= open_left "continuation flits without an open packet";
 
     empty_stage(next_issue);
-    if start_clear_abort | burst_running then
+    if start_clear_abort | burst_running | own then
       assert group_flits(taken) = 0 "transaction flits taken in an IRTRY group";
-      irtry_count := (start_clear_abort ? BURST_FLITS : clear_abort_left);
-      irtry_count := irtry_count > TAIL_SLOTS ? TAIL_SLOTS : irtry_count;
-      clear_abort_left := (start_clear_abort ? BURST_FLITS : clear_abort_left) - irtry_count;
-      next_issue.kind := CLEAR_GROUP;
-      next_issue.flits := irtry_count;
+      next_issue.flits := TAIL_SLOTS;
+      if start_clear_abort | clear_abort_left > 0 then
+        clear_abort_left := (start_clear_abort ? BURST_GROUPS : clear_abort_left) - 1;
+        next_issue.kind := CLEAR_GROUP;
+      else
+        start_retry_left := (own ? BURST_GROUPS : start_retry_left) - 1;
+        next_issue.kind := START_RETRY_GROUP;
+      endif;
     elsif group_flits(taken) > 0 then
       next_issue.kind := NEW_GROUP;
       next_issue.flits := group_flits(taken);
@@ -300,6 +333,7 @@ ruleset start_retry: boolean; offer: 0..4; refuse: boolean; acknowledge: boolean
     endif;
 
     if acknowledge then
+      acknowledge := false;
       kept := kept - 1;
       used := used - 1;
     endif;
@@ -354,7 +388,10 @@ begin
   empty_group(check);
   empty_group(skid);
   open_left := 0;
+  own_due := false;
+  acknowledge := false;
   clear_abort_left := 0;
+  start_retry_left := 0;
   request_pending := false;
   replay_request := false;
   empty_stage(issued);
@@ -385,4 +422,4 @@ invariant "open packet known to the transaction layer"
   open_left <= MAX_LENGTH - 1 & tl_left <= MAX_LENGTH - 1;
 
 liveness "replay ends"
-  !timing & !replay_busy & clear_abort_left = 0;
+  !timing & !replay_busy & clear_abort_left = 0 & start_retry_left = 0;

@@ -21,7 +21,7 @@ INPUT_BUFFER_FLITS = 256
 RETRY_BUFFER_FLITS = 1024
 PTR_MASK = (1 << PTR_BITS) - 1
 MAX_RTC = 31
-BURST_FLITS = 4
+BURST_GROUPS = 2
 INIT_GUARD = 256
 RUN_GAP = 8
 
@@ -174,6 +174,25 @@ def good_single(flit, cmd):
     return field(flit, CMD_LSB, CMD_BITS) == cmd and length_ok(flit) and packet_crc([flit]) == field(flit, CRC_LSB, CRC_BITS)
 
 
+def group_kinds(group):
+    """The kinds of burst group or INIT group that a received group passes as."""
+    flits = [flit for flit in group if flit]
+    commands = {field(flit, CMD_LSB, CMD_BITS) for flit in flits}
+    if len(commands) != 1 or commands - {CMD_IRTRY, CMD_INIT}:
+        return set()
+    command = commands.pop()
+    if not all(good_single(flit, command) for flit in flits):
+        return set()
+    if command == CMD_INIT:
+        return {"init"}
+    kinds = set()
+    if all(field(flit, FLAG_A_BIT, 1) for flit in flits):
+        kinds.add("start_retry")
+    if all(field(flit, FLAG_B_BIT, 1) for flit in flits):
+        kinds.add("clear")
+    return kinds
+
+
 class ProtocolError(Exception):
     pass
 
@@ -192,12 +211,13 @@ class LinkEnd:
 
     The options after retry_limit break one receive rule each (a guard of 0 cycles, no run gap,
     no SEQ, FRP or input-buffer check, no cancel of an INIT with FLAG_A = 1 by a later one with
-    FLAG_A = 0), so that the tests can show that they catch the fault.
+    FLAG_A = 0, every single good IRTRY or INIT flit acting in error abort), so that the tests can
+    show that they catch the fault.
     """
 
     def __init__(self, name="end", tail_slots=4, retry_timeout=64, retry_limit=7,
                  init_guard_cycles=INIT_GUARD, run_gap_cycles=RUN_GAP, check_seq=True, check_frp=True,
-                 check_overflow=True, cancel_init=True):
+                 check_overflow=True, cancel_init=True, single_flit_abort=False):
         self.name = name
         self.tail_slots = tail_slots
         self.retry_timeout = max(retry_timeout, 64)
@@ -208,6 +228,7 @@ class LinkEnd:
         self.check_frp = check_frp
         self.check_overflow = check_overflow
         self.cancel_init = cancel_init
+        self.single_flit_abort = single_flit_abort
         self.tl_tx = deque()
         self.tl_rx = []
         self.tl_rx_ready = lambda: True
@@ -236,14 +257,14 @@ class LinkEnd:
         self.rrp_sent = 0
         self.wire_open = deque()
         self.start_retry_request = False
-        self.start_retry_left = 0
-        self.clear_burst_left = 0
-        self.replay_pointer = None
+        self.burst = None
+        self.clear_burst_due = False
         self.replay_queue = deque()
         self.replaying = False
         self.rx_seq = 0
         self.rx_frp = 0
         self.abort = False
+        self.prior_kinds = set()
         self.open_flits = []
         self.open_left = 0
         self.input_committed = deque()
@@ -315,10 +336,24 @@ class LinkEnd:
                 self.init_set_sent = True
             return init(flag) + [0, 0, 0]
 
+        # Bursts start at a group boundary. The own StartRetry burst rides on a ClearErrorAbort
+        # burst that starts while it is due, and otherwise waits for the end of a replay.
+        if self.burst is None and not self.wire_open:
+            if self.clear_burst_due:
+                self.clear_burst_due = False
+                self.burst = [BURST_GROUPS, self.start_retry_request, True]
+                self.start_retry_request = False
+            elif self.start_retry_request and not self.replaying:
+                self.start_retry_request = False
+                self.burst = [BURST_GROUPS, True, False]
+        if self.burst is not None:
+            return self._burst_group()
+
+        hold = self.clear_burst_due or (self.start_retry_request and not self.replaying)
         group = []
         tails = 0
         sent_transaction = False
-        new_traffic = True
+        new_traffic = not hold
         while len(group) < LANES:
             if self.wire_open:
                 flit = self.wire_open.popleft()
@@ -326,21 +361,21 @@ class LinkEnd:
                 if not self.wire_open:
                     tails += 1
                 continue
-            if tails >= self.tail_slots:
+            if tails >= self.tail_slots or hold:
                 break
-            packet = self._next_packet(group, new_traffic)
+            packet = self._next_packet(new_traffic)
             if packet is None:
                 break
             kind, flits = packet
             if kind == "new":
                 sent_transaction = True
-            if kind in ("start_retry", "clear", "replay"):
+            else:
                 new_traffic = False
             self._send(flits, group)
             if not self.wire_open:
                 tails += 1
 
-        quiet = not (group or self.clear_burst_left or self.start_retry_left or self.replaying)
+        quiet = not (group or hold or self.replaying)
         if not sent_transaction and quiet:
             if self.owed > 0 and self._retry_room(1):
                 self._send(self._keep([header(CMD_TRET, 1)]), group)
@@ -350,6 +385,22 @@ class LinkEnd:
             group.append(0)
         return group
 
+    # Each group of a burst holds TAIL_SLOTS IRTRY flits and NULL flits in the rest.
+    def _burst_group(self):
+        left, start_retry, clear_error_abort = self.burst
+        flit = irtry(start_retry, clear_error_abort, self.rx_frp)[0]
+        group = [flit] * self.tail_slots + [0] * (LANES - self.tail_slots)
+        self.rrp_sent = self.rx_frp
+        self.burst[0] = left - 1
+        if left == 1:
+            self.burst = None
+            if start_retry:
+                self.timer = self.retry_timeout
+            if clear_error_abort:
+                self.replay_queue = deque(self.retry)
+                self.replaying = bool(self.replay_queue)
+        return group
+
     def _send(self, flits, group):
         room = LANES - len(group)
         group.extend(flits[:room])
@@ -357,24 +408,8 @@ class LinkEnd:
         if field(flits[-1], CMD_LSB, CMD_BITS) != CMD_INIT and field(flits[0], CMD_LSB, CMD_BITS) != CMD_NULL:
             self.rrp_sent = field(flits[-1], RRP_LSB, PTR_BITS)
 
-    def _next_packet(self, group, new_traffic):
-        # own StartRetry burst, only from a group boundary
-        if self.start_retry_request and not self.start_retry_left and not group:
-            self.start_retry_request = False
-            self.start_retry_left = BURST_FLITS
-        if self.start_retry_left:
-            self.start_retry_left -= 1
-            if not self.start_retry_left:
-                self.timer = self.retry_timeout
-            return "start_retry", irtry(True, False, self.rx_frp)
-
-        # ClearErrorAbort burst, then replay
-        if self.clear_burst_left:
-            self.clear_burst_left -= 1
-            if not self.clear_burst_left:
-                self.replay_queue = deque(self.retry)
-                self.replaying = bool(self.replay_queue)
-            return "clear", irtry(False, True, self.rx_frp)
+    def _next_packet(self, new_traffic):
+        # replay
         while self.replaying and self.replay_queue:
             entry = self.replay_queue.popleft()
             if entry not in self.retry:
@@ -395,29 +430,59 @@ class LinkEnd:
         self.credits -= length
         return "new", self._keep(packet)
 
-    # far-end replay request
+    # Far-end replay request. A ClearErrorAbort burst under way is finished, and the replay then
+    # starts from the new pointer.
     def _start_retry(self, pointer):
         self._release(pointer)
-        self.clear_burst_left = BURST_FLITS
+        if not (self.burst and self.burst[2]):
+            self.clear_burst_due = True
         self.replaying = False
         self.replay_queue = deque()
         self.replays += 1
         self.events.append((self.cycle, f"replay from {pointer}"))
 
-    # receiver
+    # Receiver. In error abort only a complete burst acts, at its second group, and INIT flits
+    # count only as two INIT groups. A complete ClearErrorAbort burst also restarts framing after
+    # it, and errors in its own flits start no error abort.
     def receive(self, group):
+        kinds = group_kinds(group)
+        complete = kinds & self.prior_kinds
+        self.prior_kinds = kinds
+        by_groups = self.up and not self.single_flit_abort
         run_seen = False
-        for flit in group:
-            if not self.up:
-                self._receive_down(flit)
-            elif self.abort:
-                run_seen |= self._receive_abort(flit)
-            else:
-                run_seen |= self._receive_up(flit)
+        if by_groups and "clear" in complete and (self.abort or self.open_left):
+            if "start_retry" in complete:
+                run_seen = self._burst_request(group)
+            elif "start_retry" not in kinds:
+                self.in_run = False
+            if self.abort:
+                self._end_abort()
+        else:
+            for flit in group:
+                if not self.up:
+                    self._receive_down(flit)
+                elif self.abort:
+                    run_seen |= self._receive_abort(flit)
+                else:
+                    run_seen |= self._receive_up(flit)
+            if by_groups and self.abort and "init" in complete:
+                self._init_while_up(next(flit for flit in group if flit))
+            elif by_groups and self.abort and "start_retry" in complete:
+                run_seen = self._burst_request(group)
+        if by_groups and self.up and "clear" in complete:
+            self.open_left = 0
+            self.open_flits = []
+            self.input_pending = []
         if self.run_gap_cycles is not None and self.in_run:
             self.run_idle = 0 if run_seen else self.run_idle + 1
             if self.run_idle >= self.run_gap_cycles:
                 self.in_run = False
+
+    def _burst_request(self, group):
+        if not self.in_run:
+            self.in_run = True
+            self._start_retry(field(next(flit for flit in group if flit), RRP_LSB, PTR_BITS))
+        return True
 
     def _accept_init(self, flit):
         if self.hold:
@@ -440,7 +505,25 @@ class LinkEnd:
             self._link_clear(True, "far-end still down")
             self.init_set_received = True
 
+    def _end_abort(self):
+        self.abort = False
+        self.timer = None
+        self.attempts = 0
+        self.start_retry_request = False
+        self.open_left = 0
+        self.open_flits = []
+
     def _receive_abort(self, flit):
+        if self.single_flit_abort:
+            return self._receive_abort_single(flit)
+        if good_single(flit, CMD_IRTRY) and field(flit, FLAG_A_BIT, 1):
+            return True
+        if flit and packet_crc([flit]) == field(flit, CRC_LSB, CRC_BITS) and length_ok(flit) \
+                and field(flit, LNG_LSB, LEN_BITS) == 1:
+            self.in_run = False
+        return False
+
+    def _receive_abort_single(self, flit):
         if good_single(flit, CMD_INIT):
             self._init_while_up(flit)
             return False
@@ -451,12 +534,7 @@ class LinkEnd:
                     self._start_retry(field(flit, RRP_LSB, PTR_BITS))
                 return True
             if field(flit, FLAG_B_BIT, 1):
-                self.abort = False
-                self.timer = None
-                self.attempts = 0
-                self.start_retry_request = False
-                self.open_left = 0
-                self.open_flits = []
+                self._end_abort()
             self.in_run = False
             return False
         if flit and packet_crc([flit]) == field(flit, CRC_LSB, CRC_BITS) and length_ok(flit) \

@@ -37,6 +37,21 @@ def new_end(name):
     return m.LinkEnd(name, **BROKEN)
 
 
+def up_end(name="solo"):
+    end = new_end(name)
+    end.up = True
+    end.credits = m.INPUT_BUFFER_FLITS
+    return end
+
+
+def burst_group(start_retry, clear_error_abort, rrp=0, tail_slots=4):
+    return [m.irtry(start_retry, clear_error_abort, rrp)[0]] * tail_slots + [0] * (m.LANES - tail_slots)
+
+
+BAD_GROUP = [m.pret(0)[0] ^ (1 << 100), 0, 0, 0]
+IDLE_GROUP = [0] * m.LANES
+
+
 # CRC
 def test_crc_table_matches_bitwise():
     rng = random.Random(3)
@@ -197,6 +212,175 @@ def test_corrupted_irtry_and_both_ends_in_error_abort():
     assert link.a.errors and link.b.errors
     assert link.run_until(link.idle, 3000)
     assert received(link.b) == payloads(20, 5) and received(link.a) == payloads(20, 6)
+
+
+# IRTRY bursts and error abort
+@pytest.mark.parametrize("tail_slots", [2, 3, 4])
+def test_bursts_are_two_groups(tail_slots):
+    link = up_link(tail_slots=tail_slots, delay=3)
+    sent_a = payloads(30, 50)
+    sent_b = payloads(30, 51)
+    for packet in sent_a:
+        link.a.offer(packet)
+    for packet in sent_b:
+        link.b.offer(packet)
+    link.run(5)
+    link.wire_ab[-1][0] ^= 1 << 40
+    link.wire_ba[-1][0] ^= 1 << 40
+
+    # every group that passes as a burst group is laid out as one, and they come in pairs
+    runs = {"ab": [0], "ba": [0]}
+    for _ in range(300):
+        link.step()
+        for name, wire in (("ab", link.wire_ab), ("ba", link.wire_ba)):
+            group = wire[-1]
+            if m.group_kinds(group) - {"init"}:
+                assert group == [group[0]] * tail_slots + [0] * (m.LANES - tail_slots)
+                runs[name][-1] += 1
+            elif runs[name][-1]:
+                runs[name].append(0)
+    for name in runs:
+        assert sum(runs[name]) >= 4 and all(run % 2 == 0 for run in runs[name])
+    assert link.run_until(link.idle, 3000)
+    assert received(link.b) == sent_a and received(link.a) == sent_b
+
+
+# b enters error abort on a corrupted packet, and a's next packet holds a flit that passes as a
+# single-flit link-layer packet, followed by one that passes as a good transaction packet
+def payload_in_error_abort(look):
+    link = up_link(delay=2)
+    sent = payloads(3, 40, lengths=[2])
+    for packet in sent[:2]:
+        link.a.offer(packet)
+    assert link.run_until(link.idle, 200)
+    first_event = len(link.b.events)
+    link.a.offer(sent[2])
+    link.step()
+    link.wire_ab[-1][1] ^= 1 << 33
+    link.step()
+    forged = m.stamp(m.transaction(9, 1, 99), rrp=link.b.tx_frp, frp=(link.b.rx_frp + 1) & m.PTR_MASK,
+                     seq=(link.b.rx_seq + 1) % 8, rtc=0)[0]
+    link.wire_ab[-1] = [m.header(10, 4), 0x1234, look, forged]
+    link.run(link.delay)
+    assert received(link.b) == sent[:2]
+    assert link.b.abort
+    assert link.run_until(link.idle, 2000)
+    assert received(link.b) == sent
+    assert [event for _, event in link.b.events[first_event:]] == ["error abort"]
+    assert link.b.replays == 0
+
+
+def test_payload_clear_error_abort_has_no_effect():
+    payload_in_error_abort(m.irtry(False, True, 0)[0])
+
+
+def test_payload_init_has_no_effect():
+    payload_in_error_abort(m.init(0)[0])
+
+
+def test_payload_start_retry_has_no_effect():
+    payload_in_error_abort(m.irtry(True, False, 5)[0])
+
+
+def test_complete_bursts_act_in_error_abort():
+    end = up_end()
+    end.step(BAD_GROUP)
+    assert end.abort
+
+    # a StartRetry burst acts at its second group, and only when the groups are consecutive
+    end.step(burst_group(True, False))
+    end.step(IDLE_GROUP)
+    end.step(burst_group(True, False))
+    assert end.replays == 0
+    end.step(burst_group(True, False))
+    assert end.replays == 1
+
+    end.step(burst_group(False, True))
+    assert end.abort
+    end.step(burst_group(False, True))
+    assert not end.abort
+
+
+def test_init_groups_act_in_error_abort_as_a_pair():
+    end = up_end()
+    end.step(BAD_GROUP)
+    end.step(m.init(0) + [0, 0, 0])
+    assert end.up and end.abort
+    end.step(m.init(0) + [0, 0, 0])
+    assert not end.up
+    assert end.events[-2:] == [(end.cycle - 1, "clear far-end INIT"), (end.cycle - 1, "link down")]
+
+
+def test_combined_burst_serves_both():
+    # x is in error abort, and its own StartRetry burst waits for an open packet when the far
+    # end's request completes, so its ClearErrorAbort burst carries FLAG_A as well
+    x = up_end("x")
+    packet = m.transaction(20, 9, 5)
+    x.offer(packet)
+    x.step(BAD_GROUP)
+    assert x.abort and x.start_retry_request
+    x.step(burst_group(True, False))
+    x.step(burst_group(True, False))
+    first = x.step(IDLE_GROUP)
+    second = x.step(IDLE_GROUP)
+    assert first == second == burst_group(True, True, rrp=x.rx_frp)
+    assert not x.start_retry_request and x.timer is not None
+    replay = x.step(IDLE_GROUP)
+    assert m.field(replay[0], 0, 7) == 20
+
+    # y, in error abort itself, takes it as a ClearErrorAbort burst and as a replay request
+    y = up_end("y")
+    y.step(BAD_GROUP)
+    y.step(first)
+    assert y.abort and y.replays == 0
+    y.step(second)
+    assert not y.abort and y.replays == 1
+
+
+def test_own_burst_withdrawn_when_error_abort_ends():
+    end = up_end()
+    end.offer(m.transaction(20, 9, 6))
+    end.step(BAD_GROUP)
+    assert end.start_retry_request
+    end.step(burst_group(False, True))
+    end.step(burst_group(False, True))
+    assert not end.abort and not end.start_retry_request
+    for _ in range(10):
+        assert not m.group_kinds(end.step(IDLE_GROUP))
+
+
+@pytest.mark.parametrize("gap", [0, 1, 2, 3])
+def test_clear_burst_right_after_the_error_ends_error_abort(gap):
+    end = up_end()
+    end.step(BAD_GROUP)
+    for _ in range(gap):
+        end.step(IDLE_GROUP)
+    end.step(burst_group(False, True))
+    end.step(burst_group(False, True))
+    assert not end.abort
+
+    # the group after the burst starts a packet
+    end.step(m.tret(0, 1, 1, 0) + [0, 0, 0])
+    assert (end.rx_seq, end.rx_frp) == (1, 1) and not end.abort
+
+
+def test_link_reset_drops_the_rest_of_an_open_packet():
+    link = up_link(delay=2)
+    sent = payloads(30, 60, lengths=[9])
+    for packet in sent:
+        link.a.offer(packet)
+    assert link.run_until(lambda: link.a.wire_open, 50)
+    link.a.reset()
+    remaining = list(link.a.tl_tx)
+    assert link.run_until(lambda: link.a.up and link.b.up, 800)
+    errors = link.b.errors
+    assert link.run_until(link.idle, 3000)
+
+    # whole packets only: those delivered before the reset, then every packet not yet taken
+    got = received(link.b)
+    assert remaining and got[len(got) - len(remaining):] == remaining
+    assert got[:len(got) - len(remaining)] == sent[:len(got) - len(remaining)]
+    assert link.b.errors == errors
 
 
 # review cases
@@ -360,6 +544,9 @@ BREAKAGES = [
     ({"run_gap_cycles": None}, [test_c2_repeated_start_retry_delivers_once]),
     ({"init_guard_cycles": 0}, [test_init_ignored_during_guard_after_reset, test_late_init_clears_and_restarts_at_step_3]),
     ({"cancel_init": False}, [test_init_from_before_far_end_reset_is_cancelled]),
+    ({"single_flit_abort": True}, [test_payload_clear_error_abort_has_no_effect, test_payload_init_has_no_effect,
+                                   test_payload_start_retry_has_no_effect, test_complete_bursts_act_in_error_abort,
+                                   test_init_groups_act_in_error_abort_as_a_pair, test_combined_burst_serves_both]),
 ]
 
 

@@ -31,6 +31,7 @@ module phobos_channel
   int     corrupted = 0;
   int     erased = 0;
   int     flip_group_kinds = 0;
+  int     flip_length_errors = 0;
   realtime last_corrupt_time = 0;
 
   int           open_remaining = 0;
@@ -42,6 +43,7 @@ module phobos_channel
 
   function automatic bit kind_in(int mask, tag_t tag);
     if (mask[tag.kind]) return 1;
+    if (int'(tag.kind) == K_BOTH && (mask[K_SR] || mask[K_CEA])) return 1;
     if (mask[9] && tag.tail && (int'(tag.kind) == K_HEAD || int'(tag.kind) == K_BODY)) return 1;
     return 0;
   endfunction
@@ -115,7 +117,7 @@ module phobos_channel
         case (f_cmd(f))
           CMD_PRET:  tags[lane].kind = 4'(K_PRET);
           CMD_TRET:  tags[lane].kind = 4'(K_TRET);
-          CMD_IRTRY: tags[lane].kind = f[16] ? 4'(K_SR) : 4'(K_CEA);
+          CMD_IRTRY: tags[lane].kind = f[16] && f[17] ? 4'(K_BOTH) : f[16] ? 4'(K_SR) : 4'(K_CEA);
           CMD_INIT:  tags[lane].kind = 4'(K_INIT);
           default:   tags[lane].kind = 4'(K_BAD);
         endcase
@@ -149,6 +151,7 @@ module phobos_channel
           f = flip(f, flip_bits);
           flip_count--;
           tags[lane].corrupt = 1;
+          if (!length_ok(f)) flip_length_errors++;
           flip_group_kinds = 0;
           for (int other = 0; other < 4; other++) flip_group_kinds |= 1 << int'(tags[other].kind);
           if (debug) $display("DBG %0d channel %m flips lane %0d kind %0d", cycle, lane, tags[lane].kind);
@@ -163,7 +166,7 @@ module phobos_channel
         tags[lane].corrupt = 1;
       end
       // counting of flip_skip starts after the first clean flit of the arming kind
-      if (flip_arm_kind >= 0 && !flip_armed && int'(tags[lane].kind) == flip_arm_kind && !tags[lane].corrupt)
+      if (flip_arm_kind >= 0 && !flip_armed && kind_in(1 << flip_arm_kind, tags[lane]) && !tags[lane].corrupt)
         flip_armed = 1;
       if (tags[lane].corrupt) begin
         corrupted++;

@@ -23,15 +23,24 @@ module phobos_link_monitor
 
   int replay_bound = 12;
 
+  // cycles from a ClearErrorAbort burst at phy_rx_data within which a StartRetry burst already under way may still
+  // start at phy_tx_data
+  int reaction_cycles = 12;
+
   // observations
   int  init_groups = 0;
   int  zero_groups_run = 0;
   int  sr_flits = 0;
   int  sr_bursts = 0;
   int  cea_flits = 0;
+  int  cea_bursts = 0;
+  int  both_bursts = 0;
+  int  rx_clear_bursts = 0;
+  int  rx_clear_cycle = -1000;
   int  replayed_packets = 0;
   int  new_packets = 0;
   int  burst_cycles[$];
+  int  request_cycles[$];
   int  down_start_cycle = -1;
   realtime down_start_time = 0;
   realtime up_start_time = 0;
@@ -43,6 +52,11 @@ module phobos_link_monitor
   int  pret_sent = 0;
   int  last_sr_cycle = -1000;
   int  requests_seen = 0;
+  int  requests_acted = 0;
+  int  requests_open = 0;
+
+  // the block's receiver is in error abort as far as the ports show: a corrupted flit has reached it or it has sent a
+  // StartRetry burst, and no complete ClearErrorAbort burst has reached it since
   bit  block_abort = 0;
 
   // initialization as seen at phy_tx
@@ -67,6 +81,14 @@ module phobos_link_monitor
   int         log_places = 0;
   logic [9:0] last_new_frp = '0;
   logic [2:0] last_new_seq = '0;
+  bit         burst_open = 0;
+  logic [1:0] burst_flags = '0;
+
+  // a clear may cut the packet on the wire: zero flits, then INIT groups
+  localparam int CUT_CYCLES = 8;
+  bit         cut_pending = 0;
+  int         cut_cycle = 0;
+  packet_t    cut_packet = '0;
 
   // running totals over new sequenced packets, never cleared
   longint     new_flits = 0;
@@ -82,6 +104,8 @@ module phobos_link_monitor
   bit         pending_header_started = 0;
   int         last_corrupt_rx = -1000;
   int         last_run_flit = 0;
+  bit         run_waiting = 0;
+  group_kind_t rx_previous_kind = '0;
 
   int quiet_repeats = 0;
   int boundary_new = 0;
@@ -102,8 +126,12 @@ module phobos_link_monitor
     open_remaining = 0;
     pending = 0;
     run_active = 0;
+    run_waiting = 0;
     block_abort = 0;
     rrp_known = 0;
+    burst_open = 0;
+    rx_previous_kind = '0;
+    cut_pending = 0;
   endfunction
 
   function automatic bit pointer_at_log_start(logic [9:0] pointer);
@@ -147,13 +175,9 @@ module phobos_link_monitor
           last_cea_time = $realtime;
           if (pending && now > pending_cycle) pending_cea_seen = 1;
         end
-        if (head[16] && now - last_sr_cycle > 2) begin
-          sr_bursts++;
-          burst_cycles.push_back(now);
-        end
         if (head[16]) begin
           last_sr_cycle = now;
-          block_abort = 1;
+          if (now > rx_clear_cycle + reaction_cycles) block_abort = 1;
         end
       end
       CMD_PRET: pret_sent++;
@@ -207,16 +231,71 @@ module phobos_link_monitor
   endfunction
 
 
+  // Every IRTRY flit that the block sends belongs to a burst of two groups in a row, each with TAIL_SLOTS IRTRY flits
+  // of the same flags from flit 0 and NULL flits after them. Only a link clear may cut a burst. A request served while
+  // the own StartRetry burst runs may turn that burst's second group into the first of a burst of both kinds: the far
+  // end still gets two StartRetry groups in a row and then two groups of both kinds in a row.
+  function automatic void burst_shape(logic [511:0] group, int irtry_lanes, logic [1:0] flags, bit flags_differ,
+                                      bit init_seen, int now);
+    bit whole;
+    if (irtry_lanes == 0) begin
+      if (burst_open && !init_seen)
+        fail($sformatf("phy_tx: burst of one group (flags %b), the next group is%s", burst_flags, group_text));
+      burst_open = 0;
+      return;
+    end
+    whole = irtry_lanes == (1 << TAIL_SLOTS) - 1 && !flags_differ && flags != 2'b00;
+    for (int lane = TAIL_SLOTS; lane < 4; lane++) if (group[lane*128 +: 128] != '0) whole = 0;
+    if (!whole)
+      fail($sformatf("phy_tx: group%s is not a burst group of %0d IRTRY flits with the same flags", group_text,
+                     TAIL_SLOTS));
+    if (burst_open && burst_flags == 2'b01 && flags == 2'b11) begin
+      burst_flags = flags;
+      cea_bursts++;
+      both_bursts++;
+      return;
+    end
+    if (burst_open) begin
+      if (flags != burst_flags)
+        fail($sformatf("phy_tx: burst groups with flags %b and then %b", burst_flags, flags));
+      burst_open = 0;
+      return;
+    end
+    burst_open = 1;
+    burst_flags = flags;
+    if (flags[0]) begin
+      sr_bursts++;
+      burst_cycles.push_back(now);
+    end
+    if (flags[1]) cea_bursts++;
+    if (flags == 2'b11) both_bursts++;
+  endfunction
+
+  function automatic bit cut_by_zeros(packet_t p);
+    for (int i = 1; i < int'(p.len); i++) if (p.flits[i] == '0) return 1;
+    return 0;
+  endfunction
+
   function automatic void transmit_group(logic [511:0] group, int now);
     flit_t f;
     int tails;
     bit init_seen;
+    int irtry_lanes;
+    logic [1:0] flags;
+    bit flags_differ;
     tails = 0;
     init_seen = 0;
+    irtry_lanes = 0;
+    flags = '0;
+    flags_differ = 0;
     group_txn_flits = 0;
     group_text = "";
     for (int lane = 0; lane < 4; lane++) begin
       f = group[lane*128 +: 128];
+      if (open_remaining > 0 && lane == 0 && f_cmd(f) == CMD_INIT && good_single(f) && group[511:128] == '0) begin
+        if (debug) $display("DBG %0d phy_tx packet of %0d flits cut by INIT", now, open_packet.len);
+        open_remaining = 0;
+      end
       if (open_remaining == 0) begin
         if (f_cmd(f) == CMD_NULL) begin
           if (f != '0) fail("phy_tx: NULL flit not all zeros");
@@ -236,6 +315,11 @@ module phobos_link_monitor
         if (f_lng(f) != f_dln(f) || f_lng(f) == 0 || f_lng(f) > 9 || (f_cmd(f) < 8 && f_lng(f) != 1) ||
             (f_cmd(f) >= 5 && f_cmd(f) < 8))
           fail($sformatf("phy_tx: bad header %04h", f[15:0]));
+        if (f_cmd(f) == CMD_IRTRY) begin
+          if (irtry_lanes != 0 && flags != {f[17], f[16]}) flags_differ = 1;
+          irtry_lanes |= 1 << lane;
+          flags = {f[17], f[16]};
+        end
         open_remaining = int'(f_lng(f));
         open_count = 0;
         open_start = now;
@@ -251,7 +335,8 @@ module phobos_link_monitor
         case (f_cmd(f))
           CMD_PRET:  group_text = {group_text, " PRET"};
           CMD_TRET:  group_text = {group_text, " TRET"};
-          CMD_IRTRY: group_text = {group_text, f[16] ? " StartRetry" : " ClearErrorAbort"};
+          CMD_IRTRY: group_text = {group_text, f[16] && f[17] ? " StartRetry+ClearErrorAbort" : f[16] ? " StartRetry" :
+                                   " ClearErrorAbort"};
           default:   group_text = {group_text, $sformatf(" CMD%02h", f_cmd(f))};
         endcase
       end
@@ -259,10 +344,22 @@ module phobos_link_monitor
       open_remaining--;
       if (open_remaining == 0) begin
         tails++;
-        sent_packet(open_packet, now);
+        if (!crc_good(open_packet) && cut_by_zeros(open_packet)) begin
+          cut_pending = 1;
+          cut_cycle = now;
+          cut_packet = open_packet;
+        end else begin
+          sent_packet(open_packet, now);
+        end
       end
     end
+    if (cut_pending && init_seen) cut_pending = 0;
+    else if (cut_pending && now - cut_cycle >= CUT_CYCLES) begin
+      cut_pending = 0;
+      sent_packet(cut_packet, cut_cycle);
+    end
     if (tails > TAIL_SLOTS) fail($sformatf("phy_tx: %0d tails in one group", tails));
+    burst_shape(group, irtry_lanes, flags, flags_differ, init_seen, now);
     if (init_seen) begin
       init_groups++;
       if (!tx_down) begin
@@ -307,14 +404,36 @@ module phobos_link_monitor
     else zero_groups_run = 0;
   endfunction
 
-  // StartRetry runs at phy_rx_data: the first good flit of a run is a request
+  function automatic bit start_retry_tag(tag_t tag);
+    return int'(tag.kind) == K_SR || int'(tag.kind) == K_BOTH;
+  endfunction
+
+  function automatic void start_pending(int now, logic [9:0] pointer);
+    request_cycles.push_back(now);
+    pending = 1;
+    pending_cycle = now;
+    pending_pointer = pointer;
+    pending_cea_seen = 0;
+    pending_header_started = 0;
+    pending_measurable = (now - last_corrupt_rx) > 12 && pointer != last_new_frp &&
+                         (log_find(pointer) >= 0 || pointer_at_log_start(pointer));
+  endfunction
+
+  // StartRetry runs at phy_rx_data. The first good flit of a run is a request when the block's receiver is not in error
+  // abort; in error abort the run acts at the second group of a complete burst, or not at all.
   function automatic void receive_group(int now);
     tag_t tag;
     flit_t f;
+    group_kind_t kind;
+    kind = classify_group(phy_rx_data);
     for (int lane = 0; lane < 4; lane++) begin
       tag = phy_rx_tag[lane];
       f = phy_rx_data[lane*128 +: 128];
-      if (int'(tag.kind) == K_SR && !tag.corrupt) begin
+      if (tag.corrupt) begin
+        last_corrupt_rx = now;
+        if (!tx_down) block_abort = 1;
+      end
+      if (start_retry_tag(tag) && !tag.corrupt) begin
         // a repeat exactly at the end of the quiet gap may be counted either way by the block
         if (run_active && now - last_run_flit > RUN_GAP) begin
           quiet_repeats++;
@@ -325,28 +444,38 @@ module phobos_link_monitor
         end
         if (!run_active) begin
           requests_seen++;
-          if (!tx_down) begin
-            pending = 1;
-            pending_cycle = now;
-            pending_pointer = f_rrp(f);
-            pending_cea_seen = 0;
-            pending_header_started = 0;
-            pending_measurable = (now - last_corrupt_rx) > 12 && pending_pointer != last_new_frp &&
-                                 (log_find(pending_pointer) >= 0 || pointer_at_log_start(pending_pointer));
+          run_waiting = 0;
+          if (!tx_down && !block_abort) begin
+            requests_acted++;
+            start_pending(now, f_rrp(f));
+          end else if (!tx_down) begin
+            requests_open++;
+            run_waiting = 1;
           end
         end
         run_active = 1;
         last_run_flit = now;
-      end else if (int'(tag.kind) != K_NULL && int'(tag.kind) != K_SR && !tag.corrupt) begin
+      end else if (int'(tag.kind) != K_NULL && !start_retry_tag(tag) && !tag.corrupt) begin
         run_active = 0;
+        run_waiting = 0;
       end
-      if (tag.corrupt) last_corrupt_rx = now;
-      if (int'(tag.kind) == K_CEA && !tag.corrupt && now > last_sr_cycle) block_abort = 0;
       if (debug && tag.kind != K_NULL)
         $display("DBG %0d phy_rx lane %0d kind %0d flags %0d%0d id %0h tail %b corrupt %b rrp %0d", now, lane, tag.kind,
                  f[16], f[17], tag.id, tag.tail,
                  tag.corrupt, f_rrp(f));
     end
+    if (run_waiting && kind.start_retry && rx_previous_kind.start_retry) begin
+      requests_open--;
+      requests_acted++;
+      run_waiting = 0;
+      start_pending(now, kind.rrp);
+    end
+    if (kind.clear_abort && rx_previous_kind.clear_abort) begin
+      block_abort = 0;
+      rx_clear_bursts++;
+      rx_clear_cycle = now;
+    end
+    rx_previous_kind = kind;
   endfunction
 
 

@@ -25,6 +25,10 @@ module phobos_link_partner
   int gen_gap_min = 1;
   int start_skew = 0;
   int send_enable = 1;
+  bit combine_bursts = 1;
+
+  // groups sent as they are, ahead of everything else, while the link is up
+  logic [511:0] script[$];
 
   // out of protocol: every PRET, TRET and transaction tail carries rrp_held instead of the last good FRP
   bit         rrp_hold = 0;
@@ -63,7 +67,9 @@ module phobos_link_partner
   logic [2:0]  last_seq = '0;
   logic [9:0]  last_frp = '0;
   bit          retry_run = 0;
+  bit          run_served = 0;
   int          last_retry_flit = 0;
+  group_kind_t previous_kind = '0;
 
   packet_t     input_buffer[$];
   int          buffer_flits = 0;
@@ -82,8 +88,11 @@ module phobos_link_partner
   logic [2:0]  tx_seq = '0;
   logic [9:0]  tx_frp = '0;
   logic [9:0]  rrp_sent = '0;
-  int          start_retry_pending = 0;
-  int          clear_abort_pending = 0;
+  bit          start_retry_due = 0;
+  bit          clear_abort_due = 0;
+  int          burst_left = 0;
+  bit          burst_flag_a = 0;
+  bit          burst_flag_b = 0;
   bit          replay_active = 0;
   longint      replay_next = 0;
   packet_t     current = '0;
@@ -118,6 +127,8 @@ module phobos_link_partner
     last_seq = '0;
     last_frp = '0;
     retry_run = 0;
+    run_served = 0;
+    previous_kind = '0;
     input_buffer.delete();
     buffer_flits = 0;
     head_taken = 0;
@@ -132,11 +143,13 @@ module phobos_link_partner
     tx_seq = '0;
     tx_frp = '0;
     rrp_sent = '0;
-    start_retry_pending = 0;
-    clear_abort_pending = 0;
+    start_retry_due = 0;
+    clear_abort_due = 0;
+    burst_left = 0;
     replay_active = 0;
     replay_next = 0;
     current_active = 0;
+    script.delete();
   endfunction
 
   function automatic logic [9:0] rrp_out();
@@ -188,43 +201,52 @@ module phobos_link_partner
     last_error = reason;
     rx_abort = 1;
     open_len = 0;
-    start_retry_pending = 4;
+    start_retry_due = 1;
     retry_bursts = 1;
     timer_running = 0;
   endfunction
 
+  // a complete ClearErrorAbort burst; an own StartRetry burst that has not started is no longer sent
+  function automatic void leave_abort();
+    if (debug && rx_abort) $display("DBG %0d partner leaves error abort", cycle);
+    rx_abort = 0;
+    open_len = 0;
+    timer_running = 0;
+    retry_bursts = 0;
+    start_retry_due = 0;
+  endfunction
+
   function automatic void serve_request(logic [9:0] pointer);
+    if (debug) $display("DBG %0d partner serves a request from pointer %0d", cycle, pointer);
     free_retry(pointer, "StartRetry");
     requests_served++;
-    clear_abort_pending = 4;
+    clear_abort_due = 1;
     replay_active = 0;
   endfunction
 
   // a run ends at another good flit, or after RUN_GAP cycles without a good StartRetry flit
-  function automatic void start_retry_flit(flit_t f);
-    if (!retry_run || int'(cycle) - last_retry_flit > RUN_GAP) serve_request(f_rrp(f));
+  function automatic void extend_run();
+    if (!retry_run || int'(cycle) - last_retry_flit > RUN_GAP) run_served = 0;
     retry_run = 1;
     last_retry_flit = int'(cycle);
   endfunction
 
+  // outside error abort a StartRetry at a packet start acts at once, once a run
+  function automatic void start_retry_flit(flit_t f);
+    extend_run();
+    if (!run_served) serve_request(f_rrp(f));
+    run_served = 1;
+  endfunction
+
   // INIT while the link is up: FLAG_A = 0 restarts at step 2, a late FLAG_A = 1 at step 3 with it counted
-  function automatic void init_while_up(flit_t f);
+  function automatic void init_while_up(logic flag_a);
     retry_run = 0;
-    if (!f[16]) clear_link(DOWN_SEEN);
+    if (!flag_a) clear_link(DOWN_SEEN);
     else if (longint'(cycle) >= up_guard_end) begin
       late_init_clears++;
       clear_link(DOWN_SEEN);
       received_flag_a = 1;
     end
-  endfunction
-
-  function automatic bit length_ok(flit_t f);
-    logic [6:0] cmd;
-    cmd = f_cmd(f);
-    if (f_lng(f) != f_dln(f)) return 0;
-    if (cmd >= 7'h08) return f_lng(f) >= 1 && f_lng(f) <= 9;
-    if (cmd >= 7'h05) return 0;
-    return f_lng(f) == 1;
   endfunction
 
   // one received packet, in framing
@@ -252,7 +274,7 @@ module phobos_link_partner
           free_retry(f_rrp(last), "IRTRY RRP");
         end
       end
-      CMD_INIT: init_while_up(head);
+      CMD_INIT: init_while_up(head[16]);
       default: begin
         retry_run = 0;
         if (f_seq(last) != 3'(last_seq + 1) || f_frp(last) != 10'(last_frp + p.len)) begin
@@ -281,29 +303,28 @@ module phobos_link_partner
     endcase
   endfunction
 
-  // flit scan while in error abort
-  function automatic void scan_flit(flit_t f, int lane);
-    if (f == '0) return;
-    if (!good_single(f)) return;
-    case (f_cmd(f))
-      CMD_IRTRY: begin
-        if (f[16]) start_retry_flit(f);
-        else retry_run = 0;
-        if (f[17]) begin
-          rx_abort = 0;
-          open_len = 0;
-          timer_running = 0;
-          retry_bursts = 0;
-        end
-      end
-      CMD_INIT: init_while_up(f);
-      default: retry_run = 0;
-    endcase
+  // flits in error abort only keep the run of StartRetry flits; bursts act at the end of the group
+  function automatic void scan_flit(flit_t f);
+    if (f == '0 || !good_single(f)) return;
+    if (f_cmd(f) == CMD_IRTRY && f[16]) extend_run();
+    else retry_run = 0;
+  endfunction
+
+  // In error abort a request acts at the second group of a complete StartRetry burst and INIT flits count as two INIT
+  // groups in a row. A complete ClearErrorAbort burst ends error abort and restarts framing after its second group.
+  function automatic void burst_check(group_kind_t kind);
+    if (rx_abort && kind.start_retry && previous_kind.start_retry && retry_run && !run_served) begin
+      serve_request(kind.rrp);
+      run_served = 1;
+    end
+    if (kind.clear_abort && previous_kind.clear_abort) leave_abort();
+    if (rx_abort && kind.init && previous_kind.init) init_while_up(kind.init_flag);
   endfunction
 
   function automatic void receive_group(logic [511:0] group);
     flit_t f;
     int tails;
+    group_kind_t kind;
     tails = 0;
     for (int lane = 0; lane < 4; lane++) begin
       f = group[lane*128 +: 128];
@@ -316,7 +337,7 @@ module phobos_link_partner
         continue;
       end
       if (rx_abort) begin
-        scan_flit(f, lane);
+        scan_flit(f);
         continue;
       end
       if (open_len == 0) begin
@@ -350,6 +371,11 @@ module phobos_link_partner
         end
         receive_packet(open_packet);
       end
+    end
+    if (state == UP) begin
+      kind = classify_group(group);
+      burst_check(kind);
+      previous_kind = kind;
     end
   endfunction
 
@@ -426,9 +452,34 @@ module phobos_link_partner
       if (state == DOWN_SEEN) sent_flag_a = 1;
       return group;
     end
+    if (script.size() != 0) return script.pop_front();
+
+    // a burst starts at a group boundary and takes two whole groups
+    if (burst_left == 0 && !current_active && (start_retry_due || clear_abort_due)) begin
+      burst_flag_b = clear_abort_due;
+      burst_flag_a = start_retry_due && (combine_bursts || !clear_abort_due);
+      if (burst_flag_a) start_retry_due = 0;
+      if (burst_flag_b) clear_abort_due = 0;
+      burst_left = 2;
+    end
+    if (burst_left > 0) begin
+      group = burst_group(burst_flag_a, burst_flag_b, last_frp);
+      rrp_sent = last_frp;
+      burst_left--;
+      if (burst_left == 0 && burst_flag_a) begin
+        sr_bursts_sent++;
+        timer_running = 1;
+        retry_timer = timeout_cycles();
+      end
+      if (burst_left == 0 && burst_flag_b) begin
+        replay_active = 1;
+        replay_next = retry_base;
+      end
+      return group;
+    end
+
     lane = 0;
-    if (start_skew && !current_active && start_retry_pending == 0 && clear_abort_pending == 0 && !replay_active)
-      lane = $urandom_range(0, 3);
+    if (start_skew && !current_active && !replay_active) lane = $urandom_range(0, 3);
     tails = 0;
     transaction_sent = 0;
     while (lane < 4) begin
@@ -443,32 +494,7 @@ module phobos_link_partner
         end
         continue;
       end
-      if (tails >= TAIL_SLOTS) break;
-      if (start_retry_pending > 0) begin
-        group[lane*128 +: 128] = link_flit(CMD_IRTRY, 1'b1, 1'b0, last_frp, '0, '0, '0);
-        rrp_sent = last_frp;
-        start_retry_pending--;
-        if (start_retry_pending == 0) begin
-          sr_bursts_sent++;
-          timer_running = 1;
-          retry_timer = timeout_cycles();
-        end
-        lane++;
-        tails++;
-        continue;
-      end
-      if (clear_abort_pending > 0) begin
-        group[lane*128 +: 128] = link_flit(CMD_IRTRY, 1'b0, 1'b1, last_frp, '0, '0, '0);
-        rrp_sent = last_frp;
-        clear_abort_pending--;
-        if (clear_abort_pending == 0) begin
-          replay_active = 1;
-          replay_next = retry_base;
-        end
-        lane++;
-        tails++;
-        continue;
-      end
+      if (tails >= TAIL_SLOTS || start_retry_due || clear_abort_due) break;
       if (replay_active) begin
         if (replay_next < retry_base) replay_next = retry_base;
         index = replay_next - retry_base;
@@ -496,7 +522,7 @@ module phobos_link_partner
       end
       break;
     end
-    if (!transaction_sent && lane < 4 && tails < TAIL_SLOTS && !replay_active && clear_abort_pending == 0) begin
+    if (!transaction_sent && lane < 4 && tails < TAIL_SLOTS && !replay_active && !clear_abort_due) begin
       if (tokens_owed > 0 && retry_used < RETRY_PLACES) begin
         p = single(link_flit(CMD_TRET, 1'b0, 1'b0, '0, '0, '0, '0));
         p.flits[0][127:64] = '0;
@@ -521,7 +547,7 @@ module phobos_link_partner
       clear_link(DOWN_FIRST, 1);
     end else begin
       retry_bursts++;
-      start_retry_pending = 4;
+      start_retry_due = 1;
     end
   endfunction
 

@@ -27,6 +27,7 @@ module phobos_ll_tb;
 
   real   period_ns = 0.8888;
   string test = "workload";
+  string phase = "";
   int    seed = 1;
 
   logic link_clk = 0;
@@ -68,7 +69,7 @@ module phobos_ll_tb;
   tag_t [3:0]   rx_tag;
   tag_t [3:0]   up_tag;
 
-  phobos_ll dut (
+  phobos_ll #(.TAIL_SLOTS(TAIL_SLOTS)) dut (
     .link_clk      (link_clk),
     .link_rst_n    (link_rst_n),
     .phy_rx_data   (phy_rx_data),
@@ -492,8 +493,8 @@ module phobos_ll_tb;
   endtask
 
   // packets taken in the first edges of the reset window are lost as well, so they are marked once it has acted
-  task automatic pulse_link_reset(int length);
-    @(posedge link_clk);
+  task automatic pulse_link_reset(int length, bit at_once = 0);
+    if (!at_once) @(posedge link_clk);
     #0.1 link_rst_n = 0;
     note_clear();
     phobos_scoreboard::mark_lossy();
@@ -572,9 +573,10 @@ module phobos_ll_tb;
                partner.rx_overflow_errors, partner.rx_null_errors, partner.rx_tail_errors, partner.requests_served,
                partner.sr_bursts_sent, partner.link_up_count, partner.link_failed_count, partner.late_init_clears,
                partner.init_cancels);
-      $display("INFO block: %0d new and %0d replayed packets, %0d TRET, %0d PRET, %0d StartRetry bursts, %0d ClearErrorAbort flits, %0d INIT groups, %0d requests seen (%0d quiet repeats)",
+      $display("INFO block: %0d new and %0d replayed packets, %0d TRET, %0d PRET, %0d StartRetry and %0d ClearErrorAbort bursts (%0d both), %0d INIT groups, %0d requests seen (%0d acted, %0d open, %0d quiet repeats)",
                monitor.new_packets, monitor.replayed_packets, monitor.tret_sent, monitor.pret_sent, monitor.sr_bursts,
-               monitor.cea_flits, monitor.init_groups, monitor.requests_seen, monitor.quiet_repeats);
+               monitor.cea_bursts, monitor.both_bursts, monitor.init_groups, monitor.requests_seen,
+               monitor.requests_acted, monitor.requests_open, monitor.quiet_repeats);
       $display("INFO channels: %0d/%0d flits corrupted, %0d/%0d erased (to the block/to the far end)", down_channel.corrupted,
                up_channel.corrupted, down_channel.erased, up_channel.erased);
       $display("BENCH PASS");
@@ -678,35 +680,12 @@ module phobos_ll_tb;
       link_cycles($urandom_range(20, 120));
     end
 
-    // corrupted IRTRY flits: part of a StartRetry burst, a whole burst, ClearErrorAbort flits
-    for (int k = 1; k <= 4; k++) begin
-      down_channel.flip_mask = 1 << K_SR;
-      down_channel.flip_count = k;
-      hit_partner_receiver();
-      wait_quiet();
-      link_cycles(50);
-    end
-    for (int k = 1; k <= 4; k++) begin
-      up_channel.flip_mask = 1 << K_SR;
-      up_channel.flip_count = k;
-      hit_block_receiver();
-      wait_quiet();
-      link_cycles(50);
-    end
-    for (int k = 1; k <= 4; k++) begin
-      up_channel.flip_mask = 1 << K_CEA;
-      up_channel.flip_count = k;
-      hit_partner_receiver();
-      wait_quiet();
-      link_cycles(50);
-    end
-    for (int k = 1; k <= 4; k++) begin
-      down_channel.flip_mask = 1 << K_CEA;
-      down_channel.flip_count = k;
-      hit_block_receiver();
-      wait_quiet();
-      link_cycles(50);
-    end
+    // corrupted IRTRY flits, from one to a whole burst: a single one voids its burst, so the request or the end of
+    // error abort that it carries waits for the burst that the timeout repeats
+    foreach (damaged_counts[i]) damaged_start_retry_to_block(damaged_counts[i]);
+    foreach (damaged_counts[i]) damaged_start_retry_to_partner(damaged_counts[i]);
+    foreach (damaged_counts[i]) damaged_clear_abort_to_partner(damaged_counts[i]);
+    foreach (damaged_counts[i]) damaged_clear_abort_to_block(damaged_counts[i]);
 
     // errors during a replay: hit the replayed packets in both directions
     repeat (4) begin
@@ -748,12 +727,221 @@ module phobos_ll_tb;
       logic [31:0] errors;
       reg_read(A_REPLAYS, replays);
       reg_read(A_RX_ERRORS, errors);
-      if (replays != 32'(monitor.cea_flits / 4))
-        fail($sformatf("REPLAYS %0d, the block sent %0d ClearErrorAbort bursts", replays, monitor.cea_flits / 4));
+      if (replays != 32'(monitor.cea_bursts))
+        fail($sformatf("REPLAYS %0d, the block sent %0d ClearErrorAbort bursts", replays, monitor.cea_bursts));
       if (errors == 0 || errors > 32'(monitor.sr_bursts))
         fail($sformatf("RX_ERRORS %0d, the block sent %0d StartRetry bursts", errors, monitor.sr_bursts));
     end
     expect_requests_served("replay");
+    payload_phase();
+  endtask
+
+  task automatic payload_phase();
+    set_ctrl(200, 7);
+    hclk_cycles(IRQ_WAIT_HCLK);
+    for (int form = 0; form < 3; form++) payload_in_error_abort(form);
+  endtask
+
+  localparam int PAYLOAD_CLEAR_ABORT = 0;
+  localparam int PAYLOAD_INIT = 1;
+  localparam int PAYLOAD_START_RETRY = 2;
+
+  // The block's receiver is in error abort when a legal four-flit transaction packet arrives whose second flit is a good
+  // single-flit ClearErrorAbort, INIT with FLAG_A = 0 or StartRetry. For the ClearErrorAbort the third flit is a good
+  // one-flit transaction packet with the SEQ and FRP that the block expects next. The block must take none of them as
+  // a link-layer flit: it delivers nothing that the far end did not send, keeps the link, and neither frees retry places
+  // nor replays from the StartRetry's pointer, which points into the packets that the far end holds unacknowledged.
+  task automatic payload_in_error_abort(int form);
+    packet_t     lost;
+    packet_t     carrier;
+    packet_t     invented;
+    logic [9:0]  pointer;
+    logic [31:0] errors_before;
+    logic [31:0] errors;
+    logic [31:0] places_before;
+    logic [31:0] places;
+    logic [31:0] status;
+    int          downs_before;
+    int          inits_before;
+    int          clears_before;
+    int          replayed_before;
+    int          bursts_before;
+    int          start;
+    string       what;
+    what = form == PAYLOAD_CLEAR_ABORT ? "ClearErrorAbort" : form == PAYLOAD_INIT ? "INIT" : "StartRetry";
+    drain();
+    wait_quiet();
+    pointer = '0;
+    if (form == PAYLOAD_START_RETRY) begin
+      partner.rrp_held = partner.last_frp;
+      partner.rrp_hold = 1;
+      agent.gen_enable = 1;
+      agent.gen_left = 12;
+      agent.gen_gap_pct = 0;
+      while (agent.gen_left != 0 || agent.source.size() != 0 || agent.open_tx_active) @(posedge link_clk);
+      drain();
+      if (monitor.log_q.size() < 12) fail("payload StartRetry: the block sent too few packets");
+      else pointer = monitor.log_q[monitor.log_q.size() - 6].frp;
+    end
+    start = int'(cycle);
+    while (partner.source.size() != 0 || partner.current_active || partner.tokens_owed != 0 || partner.buffer_flits != 0) begin
+      @(posedge link_clk);
+      if (int'(cycle) - start > 1000) fail("payload: the far end does not settle");
+    end
+    link_cycles(20);
+    hclk_cycles(IRQ_WAIT_HCLK);
+    reg_read(A_RX_ERRORS, errors_before);
+    reg_read(A_CREDITS, places_before);
+    downs_before = partner.link_down_count;
+    inits_before = monitor.init_groups;
+    clears_before = monitor.cea_bursts;
+    replayed_before = monitor.replayed_packets;
+    bursts_before = monitor.burst_cycles.size();
+    if (form == PAYLOAD_START_RETRY && places_before[26:16] == 11'd1023)
+      fail("payload StartRetry: the block keeps nothing for the far end");
+
+    // the block's bursts are lost until the checks are done, so it stays in error abort
+    up_channel.erase_mask = 1 << K_SR;
+    up_channel.erase_count = -1;
+    lost = make_packet(32'h4E00_0000 | 32'(2 * form), 2, DIR_RX);
+    carrier = make_packet(32'h4E00_0000 | 32'(2 * form + 1), 4, DIR_RX);
+    case (form)
+      PAYLOAD_CLEAR_ABORT: begin
+        carrier.flits[1] = link_flit(CMD_IRTRY, 1'b0, 1'b1, '0, '0, '0, '0);
+        invented = make_packet(32'h4EEE_0000, 1, DIR_RX);
+        invented.flits[0][73:64] = partner.rrp_out();
+        invented.flits[0][83:74] = 10'(partner.tx_frp + 1);
+        invented.flits[0][86:84] = 3'(partner.tx_seq + 1);
+        invented = seal(invented);
+        carrier.flits[2] = invented.flits[0];
+      end
+      PAYLOAD_INIT: carrier.flits[1] = init_flit(1'b0);
+      default: carrier.flits[1] = link_flit(CMD_IRTRY, 1'b1, 1'b0, pointer, '0, '0, '0);
+    endcase
+
+    // bit 33 of the lost packet's second flit is hit, and the carrier follows six cycles later
+    down_channel.xor_mask_kinds = 1 << K_BODY;
+    down_channel.xor_pattern = '0;
+    down_channel.xor_pattern[33] = 1'b1;
+    down_channel.xor_count = 1;
+    partner.add_packet(lost);
+    link_cycles(6);
+    partner.add_packet(carrier);
+    link_cycles(40);
+    hclk_cycles(IRQ_WAIT_HCLK);
+    reg_read(A_STATUS, status);
+    reg_read(A_RX_ERRORS, errors);
+    reg_read(A_CREDITS, places);
+    $display("INFO payload %s in error abort: STATUS %08h, RX_ERRORS +%0d, %0d StartRetry and %0d ClearErrorAbort bursts, %0d replayed packets, %0d free retry places (%0d before), %0d link clears",
+             what, status, errors - errors_before, monitor.burst_cycles.size() - bursts_before,
+             monitor.cea_bursts - clears_before, monitor.replayed_packets - replayed_before, places[26:16],
+             places_before[26:16], partner.link_down_count - downs_before);
+    if (down_channel.xor_count != 0) fail("payload: the lost packet was not hit");
+    if (status != 32'h3)
+      fail($sformatf("payload %s in error abort: STATUS %08h, expected the link up and in error abort", what, status));
+    if (errors != errors_before + 1)
+      fail($sformatf("payload %s in error abort: RX_ERRORS %0d after %0d, expected one entry", what, errors, errors_before));
+    if (monitor.burst_cycles.size() - bursts_before != 1)
+      fail($sformatf("payload %s in error abort: %0d StartRetry bursts from the block, expected 1", what,
+                     monitor.burst_cycles.size() - bursts_before));
+    if (partner.link_down_count != downs_before || monitor.init_groups != inits_before)
+      fail($sformatf("payload %s in error abort: the link was cleared", what));
+    if (monitor.cea_bursts != clears_before || monitor.replayed_packets != replayed_before)
+      fail($sformatf("payload %s in error abort: the block replayed (%0d ClearErrorAbort bursts, %0d packets)", what,
+                     monitor.cea_bursts - clears_before, monitor.replayed_packets - replayed_before));
+    if (places[26:16] != places_before[26:16])
+      fail($sformatf("payload %s in error abort: %0d free retry places, %0d before", what, places[26:16],
+                     places_before[26:16]));
+
+    // the block's next burst gets through and the far end replays both packets
+    up_channel.erase_count = 0;
+    partner.rrp_hold = 0;
+    wait_quiet();
+    drain();
+    expect_no_loss($sformatf("payload %s", what));
+  endtask
+
+  int damaged_counts[5] = '{1, 2, 3, 4, 2 * TAIL_SLOTS};
+
+  // The far end's burst is hit, and the first bad flit starts error abort in the block. A length error there stops
+  // the burst's other flits from acting at once, while a CRC error reaches the framer only with the error abort,
+  // three groups on, so a good StartRetry flit of the same burst still acts. A burst hit in every flit never acts.
+  task automatic damaged_start_retry_to_block(int count);
+    int bursts_before;
+    int clears_before;
+    int lengths_before;
+    int start;
+    bit served_now;
+    bursts_before = partner.sr_bursts_sent;
+    clears_before = monitor.cea_bursts;
+    lengths_before = down_channel.flip_length_errors;
+    down_channel.flip_mask = 1 << K_SR;
+    down_channel.flip_count = count;
+    hit_partner_receiver();
+    start = int'(cycle);
+    while (monitor.cea_bursts == clears_before && int'(cycle) - start < 2000) @(posedge link_clk);
+    served_now = count < 2 * TAIL_SLOTS && down_channel.flip_length_errors == lengths_before;
+    if (served_now && partner.sr_bursts_sent - bursts_before != 1)
+      fail($sformatf("damaged StartRetry burst: %0d corrupted flits without a length error, served after %0d bursts, expected the first",
+                     count, partner.sr_bursts_sent - bursts_before));
+    if (!served_now && partner.sr_bursts_sent - bursts_before < 2)
+      fail($sformatf("damaged StartRetry burst: the block served a burst with %0d corrupted flits, %0d of them with a length error",
+                     count, down_channel.flip_length_errors - lengths_before));
+    wait_quiet();
+    link_cycles(50);
+  endtask
+
+  // the block's burst is hit: the far end serves only its repeat one RETRY_TIMEOUT later
+  task automatic damaged_start_retry_to_partner(int count);
+    int bursts_before;
+    int served_before;
+    int start;
+    bursts_before = monitor.sr_bursts;
+    served_before = partner.requests_served;
+    up_channel.flip_mask = 1 << K_SR;
+    up_channel.flip_count = count;
+    hit_block_receiver();
+    start = int'(cycle);
+    while (partner.requests_served == served_before && int'(cycle) - start < 2000) @(posedge link_clk);
+    if (monitor.sr_bursts - bursts_before != 2)
+      fail($sformatf("damaged StartRetry burst to the far end (%0d flits): served after %0d bursts of the block, expected 2",
+                     count, monitor.sr_bursts - bursts_before));
+    wait_quiet();
+    link_cycles(50);
+  endtask
+
+  // The block's ClearErrorAbort burst is hit: the far end repeats its request and the block serves it again. The hit
+  // that starts the episode uses the same channel, so the burst's flips are armed once it has been applied.
+  task automatic damaged_clear_abort_to_partner(int count);
+    int clears_before;
+    clears_before = monitor.cea_bursts;
+    hit_partner_receiver();
+    while (up_channel.flip_count != 0) @(posedge link_clk);
+    up_channel.flip_mask = 1 << K_CEA;
+    up_channel.flip_count = count;
+    wait_quiet();
+    if (monitor.cea_bursts - clears_before != 2)
+      fail($sformatf("damaged ClearErrorAbort burst to the far end (%0d flits): %0d ClearErrorAbort bursts from the block, expected 2",
+                     count, monitor.cea_bursts - clears_before));
+    link_cycles(50);
+  endtask
+
+  // the far end's ClearErrorAbort burst is hit: the block stays in error abort and repeats its StartRetry burst
+  task automatic damaged_clear_abort_to_block(int count);
+    int first;
+    first = monitor.burst_cycles.size();
+    hit_block_receiver();
+    while (down_channel.flip_count != 0) @(posedge link_clk);
+    down_channel.flip_mask = 1 << K_CEA;
+    down_channel.flip_count = count;
+    wait_quiet();
+    if (monitor.burst_cycles.size() - first != 2)
+      fail($sformatf("damaged ClearErrorAbort burst to the block (%0d flits): %0d StartRetry bursts, expected 2 one RETRY_TIMEOUT apart",
+                     count, monitor.burst_cycles.size() - first));
+    else if (!apart(monitor.burst_cycles[first + 1] - monitor.burst_cycles[first], partner.timeout_cycles()))
+      fail($sformatf("damaged ClearErrorAbort burst to the block (%0d flits): StartRetry bursts %0d cycles apart, expected %0d",
+                     count, monitor.burst_cycles[first + 1] - monitor.burst_cycles[first], partner.timeout_cycles()));
+    link_cycles(50);
   endtask
 
   // ---------------------------------------------------------------- resets
@@ -851,10 +1039,58 @@ module phobos_ll_tb;
 
     // link reset swept over an event crossing
     for (int k = 0; k < 52; k += 2) link_reset_over_event(k);
+
+    open_packet_resets();
     traffic(1, 10, 4);
     link_cycles(200);
     drain();
     if (first_cycle_checks < 20) fail($sformatf("only %0d first cycles after a link reset were checked", first_cycle_checks));
+  endtask
+
+  // Back-to-back 9-flit packets at tl_tx, and a link reset right after the group that takes the last flits of one packet
+  // and the first flits of the next, P, from flit first_lane on. The transaction layer goes on offering P's other flits
+  // across the reset, and the block must take and drop them up to the next start mark.
+  task automatic open_packet_resets();
+    for (int k = 0; k < 4; k++) reset_with_open_packet(2 + k % 2);
+  endtask
+
+  task automatic reset_with_open_packet(int first_lane);
+    int errors_before;
+    int groups;
+    int start;
+    bit found;
+    traffic(1, 10, 4);
+    agent.gen_gap_pct = 0;
+    agent.gen_min_len = 9;
+    agent.gen_max_len = 9;
+    agent.keep_open_on_reset = 1;
+    wait_quiet();
+    start = int'(cycle);
+    found = 0;
+    groups = agent.taken_groups;
+    while (!found) begin
+      @(posedge link_clk);
+      #0.1;
+      found = agent.taken_groups == groups + 1 && agent.taken_valid == 4'hF && agent.taken_sop == 4'(1 << first_lane);
+      groups = agent.taken_groups;
+      if (int'(cycle) - start > 2000) begin
+        fail($sformatf("open packet at link reset: no group taken with a packet starting in flit %0d", first_lane));
+        break;
+      end
+    end
+    pulse_link_reset(4, 1);
+
+    // the reset may cut a packet on the wire, which the far end sees before it initializes again
+    wait_link_up();
+    errors_before = partner.rx_error_count;
+    link_cycles(100);
+    if (partner.rx_error_count != errors_before)
+      fail($sformatf("link reset with %0d flits of a packet taken at tl_tx: the far end saw a receive error afterwards (last: %s)",
+                     4 - first_lane, partner.last_error));
+    agent.keep_open_on_reset = 0;
+    agent.gen_min_len = 1;
+    agent.gen_max_len = 9;
+    drain();
   endtask
 
   // an RX_ERROR event and an hresetn k hclk cycles after its cause
@@ -1836,6 +2072,8 @@ module phobos_ll_tb;
     reg_write(A_IRQ_ENABLE, 32'h1F);
     for (int k = 0; k < 24; k++) w1c_race(k);
 
+    link_down_after_short_epochs();
+
     // C5: a StartRetry with the transmit side idle, a lone AHB read with the bus idle
     stop_traffic();
     link_cycles(100);
@@ -1849,6 +2087,58 @@ module phobos_ll_tb;
     traffic(1, 20, 4);
     link_cycles(400);
     drain();
+  endtask
+
+  // A link reset while the link is up raises LINK_DOWN, also in the first hclk cycle after hresetn and one or two cycles
+  // after link-up. The LINK_UP of so short an epoch may be lost.
+  task automatic link_down_after_short_epochs();
+    logic [31:0] status;
+    int start;
+    int delay;
+    bit before_init;
+    wait_quiet();
+    link_cycles(200);
+    @(posedge hclk);
+    #0.1 hresetn = 0;
+    hclk_cycles(2);
+    #0.1 hresetn = 1;
+    pulse_link_reset(4, 1);
+    hclk_cycles(30);
+    reg_read(A_IRQ_STATUS, status);
+    if (!status[IRQ_LINK_DOWN])
+      fail($sformatf("link reset in the first hclk cycle after hresetn: IRQ_STATUS %08h without LINK_DOWN", status));
+    wait_link_up();
+    hclk_cycles(IRQ_WAIT_HCLK);
+    clear_irq(32'h1F);
+
+    for (int k = 0; k < 8; k++) begin
+      delay = 1 + k % 2;
+      pulse_link_reset(4);
+      hclk_cycles(IRQ_WAIT_HCLK);
+      clear_irq(32'h1F);
+      hclk_cycles(4);
+      reg_read(A_IRQ_STATUS, status);
+      if (status != 0 || !monitor.tx_down)
+        fail($sformatf("short epoch: IRQ_STATUS %08h before link-up, block down %b", status, monitor.tx_down));
+      // phy_tx_data is looked at just after the edge that drives it
+      start = int'(cycle);
+      before_init = 1;
+      while ((before_init || f_cmd(phy_tx_data[127:0]) == CMD_INIT) && int'(cycle) - start < 3000) begin
+        if (f_cmd(phy_tx_data[127:0]) == CMD_INIT) before_init = 0;
+        @(posedge link_clk);
+        #0.1;
+      end
+      link_cycles(delay - 1);
+      pulse_link_reset(4);
+      hclk_cycles(30);
+      reg_read(A_IRQ_STATUS, status);
+      $display("INFO link reset %0d cycles after link-up at cycle %0d: IRQ_STATUS %08h", delay, monitor.up_cycle, status);
+      if (!status[IRQ_LINK_DOWN])
+        fail($sformatf("link reset %0d cycles after link-up: IRQ_STATUS %08h without LINK_DOWN", delay, status));
+      wait_link_up();
+      hclk_cycles(IRQ_WAIT_HCLK);
+      clear_irq(32'h1F);
+    end
   endtask
 
   // write 1 to RX_ERROR around the cycle its event arrives
@@ -1962,7 +2252,7 @@ module phobos_ll_tb;
     wait_quiet();
     first_burst = monitor.burst_cycles.size();
     up_channel.erase_mask = 1 << K_SR;
-    up_channel.erase_count = 8;
+    up_channel.erase_count = 4 * TAIL_SLOTS;
     hit_block_receiver();
     while (monitor.burst_cycles.size() < first_burst + 3) begin
       @(posedge link_clk);
@@ -2093,6 +2383,269 @@ module phobos_ll_tb;
     // episodes ends in a link failure, which may lose packets
     attempt_count_episodes();
     drain();
+
+    late_clear_abort_phase();
+    starved_phase();
+    repeat_after_clear_abort();
+    set_ctrl(32'h400, 7);
+    partner.retry_timeout = 1024;
+    hclk_cycles(IRQ_WAIT_HCLK);
+    traffic(1, 30, 4);
+    link_cycles(300);
+    drain();
+  endtask
+
+  task automatic late_clear_abort_phase();
+    set_ctrl(TIMER_MIN, 15);
+    hclk_cycles(IRQ_WAIT_HCLK);
+    for (int gap = 1; gap <= 5; gap++) clear_abort_after_error(gap);
+  endtask
+
+  task automatic starved_phase();
+    for (int requests = 6; requests <= 18; requests += 4) starved_start_retry(requests, 15);
+    starved_start_retry(60, 4);
+  endtask
+
+  // With the far end idle and the block's bursts lost, one lane brings a PRET whose CRC is hit, and a ClearErrorAbort
+  // burst follows with its first group gap cycles later. Error abort must end at the burst: RX_ERRORS counts one entry,
+  // STATUS shows no error abort, and no StartRetry burst starts later than reaction_cycles after the burst.
+  task automatic clear_abort_after_error(int gap);
+    logic [511:0] group;
+    logic [31:0]  errors_before;
+    logic [31:0]  errors;
+    logic [31:0]  status;
+    int           bursts_before;
+    int           clears_before;
+    int           late;
+    int           start;
+    stop_traffic();
+    wait_quiet();
+    link_cycles(40);
+    reg_read(A_RX_ERRORS, errors_before);
+    bursts_before = monitor.burst_cycles.size();
+    clears_before = monitor.rx_clear_bursts;
+    up_channel.erase_mask = 1 << K_SR;
+    up_channel.erase_count = -1;
+
+    group = '0;
+    group[$urandom_range(0, 3)*128 +: 128] = link_flit(CMD_PRET, 1'b0, 1'b0, partner.rrp_out(), '0, '0, '0);
+    down_channel.xor_mask_kinds = 1 << K_PRET;
+    down_channel.xor_pattern = '0;
+    down_channel.xor_pattern[96 + $urandom_range(0, 31)] = 1'b1;
+    down_channel.xor_count = 1;
+    partner.script.push_back(group);
+    repeat (gap - 1) partner.script.push_back('0);
+    repeat (2) partner.script.push_back(burst_group(1'b0, 1'b1, partner.last_frp));
+    start = int'(cycle);
+    while (monitor.rx_clear_bursts == clears_before && int'(cycle) - start < 100) @(posedge link_clk);
+    if (monitor.rx_clear_cycle - monitor.last_corrupt_rx != gap + 1)
+      fail($sformatf("late ClearErrorAbort: burst ends %0d cycles after the bad PRET, expected %0d",
+                     monitor.rx_clear_cycle - monitor.last_corrupt_rx, gap + 1));
+    link_cycles(3 * TIMER_MIN + 40);
+    late = 0;
+    for (int i = bursts_before; i < monitor.burst_cycles.size(); i++)
+      if (monitor.burst_cycles[i] > monitor.rx_clear_cycle + monitor.reaction_cycles) late++;
+    reg_read(A_STATUS, status);
+    reg_read(A_RX_ERRORS, errors);
+    $display("INFO ClearErrorAbort %0d cycles after a bad PRET: %0d StartRetry bursts, %0d after the burst, STATUS %08h",
+             gap, monitor.burst_cycles.size() - bursts_before, late, status);
+    if (late != 0 || status != 32'h1)
+      fail($sformatf("ClearErrorAbort burst %0d cycles after a bad PRET: error abort did not end (%0d later StartRetry bursts, STATUS %08h)",
+                     gap, late, status));
+    if (errors != errors_before + 1)
+      fail($sformatf("ClearErrorAbort burst %0d cycles after a bad PRET: RX_ERRORS %0d after %0d", gap, errors,
+                     errors_before));
+    up_channel.erase_count = 0;
+  endtask
+
+  // The far end asks again as soon as it sees the first packet of each replay, which is hit on its way, and 20 cycles
+  // after its first request a packet from the far end reaches the block with a bit flipped. The block's own StartRetry
+  // burst must go out with the next request that it serves. With the far end's ClearErrorAbort bursts hit as well
+  // (limit below 15), the block must repeat its burst every RETRY_TIMEOUT while the requests go on, and clear the link
+  // after RETRY_LIMIT bursts.
+  int starve_entry;
+  int starve_hit_at;
+
+  task automatic starve_step(int requests_before);
+    @(posedge link_clk);
+    if (starve_hit_at < 0 && monitor.request_cycles.size() > requests_before &&
+        int'(cycle) >= monitor.request_cycles[requests_before] + 20 && down_channel.flip_count == 0) begin
+      down_channel.flip_mask = (1 << K_HEAD) | (1 << K_BODY);
+      down_channel.flip_skip = 0;
+      down_channel.flip_count = 1;
+      starve_hit_at = int'(cycle);
+    end
+    if (starve_hit_at >= 0 && starve_entry < 0 && down_channel.flip_count == 0 && monitor.last_corrupt_rx > starve_hit_at)
+      starve_entry = monitor.last_corrupt_rx;
+  endtask
+
+  task automatic starved_start_retry(int requests, int limit);
+    int requests_before;
+    int bursts_before;
+    int downs_before;
+    int start;
+    int next_request;
+    int own;
+    int last_request;
+    int count;
+    bit voiding;
+    set_ctrl(TIMER_MIN, limit);
+    partner.retry_timeout = TIMER_MIN;
+    partner.combine_bursts = limit == 15;
+    hclk_cycles(IRQ_WAIT_HCLK);
+    traffic(1);
+    wait_quiet();
+    link_cycles(100);
+    requests_before = monitor.request_cycles.size();
+    bursts_before = monitor.burst_cycles.size();
+    downs_before = partner.link_down_count;
+    starve_entry = -1;
+    starve_hit_at = -1;
+    voiding = 0;
+
+    hit_partner_receiver();
+    while (up_channel.flip_count != 0) @(posedge link_clk);
+    for (int i = 1; i < requests && partner.link_down_count == downs_before; i++) begin
+      up_channel.flip_mask = (1 << K_HEAD) | (1 << K_BODY) | (1 << K_TRET);
+      up_channel.flip_arm_kind = K_CEA;
+      up_channel.flip_armed = 0;
+      up_channel.flip_skip = 0;
+      up_channel.flip_count = 1;
+      start = int'(cycle);
+      while (up_channel.flip_count != 0 && partner.link_down_count == downs_before) begin
+        starve_step(requests_before);
+        if (limit != 15 && starve_entry >= 0 && !voiding) begin
+          down_channel.flip_mask = 1 << K_CEA;
+          down_channel.flip_skip = 0;
+          down_channel.flip_count = 100000;
+          voiding = 1;
+        end
+        if (int'(cycle) - start > 400) begin
+          fail($sformatf("starved StartRetry: no replay for the far end's request %0d", i + 1));
+          break;
+        end
+      end
+    end
+    up_channel.flip_count = 0;
+    up_channel.flip_arm_kind = -1;
+    down_channel.flip_count = 0;
+    if (starve_entry < 0) begin
+      fail("starved StartRetry: the packet for the block was not hit while the far end kept asking");
+      return;
+    end
+
+    // the first request at least 12 cycles after the entry carries the block's own burst
+    next_request = -1;
+    for (int i = requests_before; i < monitor.request_cycles.size() && next_request < 0; i++)
+      if (monitor.request_cycles[i] >= starve_entry + 12) next_request = monitor.request_cycles[i];
+    last_request = monitor.request_cycles[monitor.request_cycles.size() - 1];
+    own = -1;
+    for (int i = bursts_before; i < monitor.burst_cycles.size() && own < 0; i++)
+      if (monitor.burst_cycles[i] > starve_entry) own = monitor.burst_cycles[i];
+    count = monitor.burst_cycles.size() - bursts_before;
+    $display("INFO starved StartRetry, %0d requests, RETRY_LIMIT %0d: entry at %0d, next request +%0d, own burst %s, %0d bursts, last request +%0d",
+             monitor.request_cycles.size() - requests_before, limit, starve_entry, next_request - starve_entry,
+             own < 0 ? "none" : $sformatf("+%0d", own - starve_entry), count, last_request - starve_entry);
+    if (next_request < 0) fail("starved StartRetry: no request from the far end after the entry into error abort");
+    else if (own < 0)
+      fail($sformatf("starved StartRetry: no own StartRetry burst while the far end asked %0d times in %0d cycles",
+                     monitor.request_cycles.size() - requests_before, last_request - starve_entry));
+    else if (own > next_request + 12)
+      fail($sformatf("starved StartRetry: own StartRetry burst %0d cycles after the entry into error abort, the far end's request at %0d",
+                     own - starve_entry, next_request - starve_entry));
+
+    if (limit != 15) begin
+      if (partner.link_down_count == downs_before)
+        fail($sformatf("starved StartRetry: no link failure with RETRY_LIMIT %0d while the far end kept asking", limit));
+      else if (count != limit)
+        fail($sformatf("starved StartRetry: %0d StartRetry bursts before the link failure, RETRY_LIMIT %0d", count, limit));
+      else begin
+        for (int i = bursts_before + 1; i < monitor.burst_cycles.size(); i++)
+          if (monitor.burst_cycles[i] - monitor.burst_cycles[i - 1] < TIMER_MIN - 2 ||
+              monitor.burst_cycles[i] - monitor.burst_cycles[i - 1] > TIMER_MIN + 40)
+            fail($sformatf("starved StartRetry: StartRetry bursts %0d cycles apart while the far end asks, RETRY_TIMEOUT %0d",
+                           monitor.burst_cycles[i] - monitor.burst_cycles[i - 1], TIMER_MIN));
+        if (monitor.down_start_cycle - monitor.burst_cycles[monitor.burst_cycles.size() - 1] > TIMER_MIN + 40)
+          fail("starved StartRetry: link failure late after the last burst");
+        if (last_request < monitor.burst_cycles[monitor.burst_cycles.size() - 1])
+          fail("starved StartRetry: the far end stopped asking before the block's last burst");
+      end
+      wait_link_up();
+    end
+    partner.combine_bursts = 1;
+    wait_quiet();
+    link_cycles(40);
+  endtask
+
+  // The far end's requests are lost while the block fills its retry buffer, the block enters error abort and its
+  // bursts are lost too, and the far end's next request makes the block replay what it keeps. The block's repeat falls
+  // due during that replay, and a ClearErrorAbort burst from the far end then ends error abort before the replay is
+  // over: the repeat must not be sent.
+  task automatic repeat_after_clear_abort();
+    int bursts_before;
+    int clears_before;
+    int rx_clears_before;
+    int replayed_at_clear;
+    int first;
+    int late;
+    int start;
+    set_ctrl(TIMER_MIN, 15);
+    partner.retry_timeout = 1500;
+    hclk_cycles(IRQ_WAIT_HCLK);
+    traffic(1);
+    wait_quiet();
+    link_cycles(100);
+
+    down_channel.erase_mask = 1 << K_SR;
+    down_channel.erase_count = -1;
+    hit_partner_receiver();
+    start = int'(cycle);
+    while (!partner.rx_abort && int'(cycle) - start < 100) @(posedge link_clk);
+    link_cycles(120);
+
+    bursts_before = monitor.burst_cycles.size();
+    up_channel.erase_mask = 1 << K_SR;
+    up_channel.erase_count = -1;
+    hit_block_receiver();
+    start = int'(cycle);
+    while (monitor.burst_cycles.size() == bursts_before && int'(cycle) - start < 100) @(posedge link_clk);
+    if (monitor.burst_cycles.size() == bursts_before) begin
+      fail("withdrawn repeat: no StartRetry burst after the block's error");
+      return;
+    end
+    first = monitor.burst_cycles[bursts_before];
+
+    // the far end's next request gets through, late enough that the replay covers the time the repeat falls due
+    while (int'(cycle) < first + 30) @(posedge link_clk);
+    clears_before = monitor.cea_bursts;
+    down_channel.erase_count = 0;
+    partner.start_retry_due = 1;
+
+    // the far end answers the block's lost burst out of protocol, once the repeat has fallen due
+    while (int'(cycle) < first + TIMER_MIN + 14) @(posedge link_clk);
+    if (monitor.cea_bursts == clears_before) fail("withdrawn repeat: the block did not serve the far end's request");
+    rx_clears_before = monitor.rx_clear_bursts;
+    partner.serve_request(monitor.last_rrp);
+    start = int'(cycle);
+    while (monitor.rx_clear_bursts == rx_clears_before && int'(cycle) - start < 40) @(posedge link_clk);
+    replayed_at_clear = monitor.replayed_packets;
+    link_cycles(200);
+    late = 0;
+    for (int i = bursts_before; i < monitor.burst_cycles.size(); i++)
+      if (monitor.burst_cycles[i] > monitor.rx_clear_cycle + monitor.reaction_cycles) late++;
+    $display("INFO withdrawn repeat: first burst at %0d, ClearErrorAbort burst at +%0d, %0d packets replayed after it, %0d bursts, %0d after it",
+             first, monitor.rx_clear_cycle - first, monitor.replayed_packets - replayed_at_clear,
+             monitor.burst_cycles.size() - bursts_before, late);
+    if (monitor.rx_clear_cycle - first <= TIMER_MIN + 12)
+      fail("withdrawn repeat: the ClearErrorAbort burst came before the repeat was due");
+    if (monitor.replayed_packets == replayed_at_clear)
+      fail("withdrawn repeat: the block's replay had ended when the ClearErrorAbort burst reached it");
+    if (late != 0)
+      fail($sformatf("withdrawn repeat: %0d StartRetry bursts after a ClearErrorAbort burst ended error abort", late));
+    up_channel.erase_count = 0;
+    partner.retry_timeout = 1024;
+    wait_quiet();
+    link_cycles(40);
   endtask
 
   // RETRY_LIMIT = 2: each pair of episodes ends in LINK_FAILED, and the second episode, entered on the first replayed
@@ -2108,18 +2661,16 @@ module phobos_ll_tb;
     same_group = 0;
     next_group = 0;
     pairs = 0;
-    while (same_group == 0 || next_group == 0 || pairs < 3) begin
-      if (pairs == 10) begin
-        fail($sformatf("attempt count: error in the same group as the ClearErrorAbort flits %0d times, in the next group %0d times, in %0d pairs",
-                       same_group, next_group, pairs));
-        break;
-      end
+    // the far end's ClearErrorAbort burst groups hold nothing else, so the first replayed flit is in the group after them
+    while (pairs < 3) begin
       error_behind_clear_abort(TIMEOUT, 1, same);
       if (same) same_group++;
       else next_group++;
       pairs++;
     end
     error_behind_clear_abort(TIMEOUT, 0, same);
+    if (same) same_group++;
+    if (same_group != 0) fail($sformatf("attempt count: a replayed flit in a ClearErrorAbort burst group %0d times", same_group));
 
     // a late ClearErrorAbort swept from 16 cycles before the second burst is due to 2 cycles after it
     for (int offset = -16; offset <= 2; offset++) late_clear_abort(TIMEOUT, offset);
@@ -2161,7 +2712,7 @@ module phobos_ll_tb;
 
     // a transaction header is hit, so the far end has a packet to replay
     up_channel.erase_mask = 1 << K_SR;
-    up_channel.erase_count = lose_first ? 4 : 0;
+    up_channel.erase_count = lose_first ? 2 * TAIL_SLOTS : 0;
     down_channel.flip_mask = 1 << K_HEAD;
     down_channel.flip_skip = 0;
     down_channel.flip_count = 1;
@@ -2331,17 +2882,19 @@ module phobos_ll_tb;
     link_cycles(40);
   endtask
 
-  // every new StartRetry run at phy_rx is one request served, counted in REPLAYS
+  // every StartRetry run at phy_rx that acts is one request served, counted in REPLAYS; a run that began while the
+  // block may have been in error abort and brought no complete burst may or may not have acted
   task automatic expect_requests_served(string what);
     logic [31:0] replays;
     hclk_cycles(IRQ_WAIT_HCLK);
     reg_read(A_REPLAYS, replays);
-    if (int'(replays) < monitor.requests_seen - monitor.boundary_new ||
-        int'(replays) > monitor.requests_seen + monitor.boundary_same)
-      fail($sformatf("%s: REPLAYS %0d, but %0d StartRetry requests reached the block", what, replays,
-                     monitor.requests_seen));
-    $display("INFO %s: REPLAYS %0d for %0d requests (%0d runs ended by the quiet gap, %0d/%0d at its boundary)", what,
-             replays, monitor.requests_seen, monitor.quiet_repeats, monitor.boundary_new, monitor.boundary_same);
+    if (int'(replays) < monitor.requests_acted - monitor.boundary_new ||
+        int'(replays) > monitor.requests_acted + monitor.requests_open + monitor.boundary_same)
+      fail($sformatf("%s: REPLAYS %0d, but %0d StartRetry requests acted at the block and %0d more may have", what,
+                     replays, monitor.requests_acted, monitor.requests_open));
+    $display("INFO %s: REPLAYS %0d for %0d requests, %0d more that may have acted (%0d runs ended by the quiet gap, %0d/%0d at its boundary)",
+             what, replays, monitor.requests_acted, monitor.requests_open, monitor.quiet_repeats, monitor.boundary_new,
+             monitor.boundary_same);
   endtask
 
   // ---------------------------------------------------------------- CRC vectors of the reference model
@@ -2381,6 +2934,29 @@ module phobos_ll_tb;
 
   // ---------------------------------------------------------------- run
 
+  // with +phase=NAME one of these runs alone after link-up, for debugging
+  task automatic run_phase(string phase);
+    bring_up();
+    traffic(1, 30, 4);
+    link_cycles(200);
+    case (phase)
+      "open_packet":      open_packet_resets();
+      "short_epochs":     link_down_after_short_epochs();
+      "payload":          payload_phase();
+      "payload_clear_abort", "payload_init", "payload_start_retry": begin
+        set_ctrl(200, 7);
+        hclk_cycles(IRQ_WAIT_HCLK);
+        payload_in_error_abort(phase == "payload_clear_abort" ? PAYLOAD_CLEAR_ABORT :
+                               phase == "payload_init" ? PAYLOAD_INIT : PAYLOAD_START_RETRY);
+      end
+      "late_clear_abort": late_clear_abort_phase();
+      "starved":          starved_phase();
+      "withdrawn_repeat": repeat_after_clear_abort();
+      default: fail($sformatf("unknown phase %s", phase));
+    endcase
+    drain();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -2393,7 +2969,8 @@ module phobos_ll_tb;
       "idle": watchdog_cycles = 12000;
       default: watchdog_cycles = 200000;
     endcase
-    case (test)
+    if ($value$plusargs("phase=%s", phase)) run_phase(phase);
+    else case (test)
       "workload":     test_workload();
       "idle":         test_idle();
       "latency":      test_latency();

@@ -38,6 +38,8 @@ package phobos_tb_pkg;
   localparam int K_HEAD = 6;
   localparam int K_BODY = 7;
   localparam int K_BAD  = 8;
+  // an IRTRY with FLAG_A = FLAG_B = 1 is a StartRetry and a ClearErrorAbort; kind masks with either bit match it
+  localparam int K_BOTH = 10;
 
   typedef struct packed {
     logic [3:0]  kind;
@@ -99,6 +101,16 @@ package phobos_tb_pkg;
 
   function automatic logic [3:0] f_dln(flit_t f);
     return f[14:11];
+  endfunction
+
+  // length fields of a header that is not a NULL flit
+  function automatic bit length_ok(flit_t f);
+    logic [6:0] cmd;
+    cmd = f_cmd(f);
+    if (f_lng(f) != f_dln(f)) return 0;
+    if (cmd >= 7'h08) return f_lng(f) >= 1 && f_lng(f) <= 9;
+    if (cmd >= 7'h05) return 0;
+    return f_lng(f) == 1;
   endfunction
 
   function automatic logic [9:0] f_rrp(flit_t f);
@@ -191,6 +203,70 @@ package phobos_tb_pkg;
 
   function automatic flit_t init_flit(logic flag_a);
     return link_flit(CMD_INIT, flag_a, 1'b0, '0, '0, '0, '0);
+  endfunction
+
+  // one group of an IRTRY burst: TAIL_SLOTS IRTRY flits from flit 0, NULL flits after them
+  function automatic logic [511:0] burst_group(logic flag_a, logic flag_b, logic [9:0] rrp);
+    logic [511:0] group;
+    group = '0;
+    for (int lane = 0; lane < TAIL_SLOTS; lane++)
+      group[lane*128 +: 128] = link_flit(CMD_IRTRY, flag_a, flag_b, rrp, '0, '0, '0);
+    return group;
+  endfunction
+
+  // what a group can be part of, whatever its framing: a burst group of StartRetry (FLAG_A) or ClearErrorAbort
+  // (FLAG_B) flits, or an INIT group, each with every flit NULL or a good single-flit IRTRY or INIT of its kind
+  typedef struct packed {
+    logic       start_retry;
+    logic       clear_abort;
+    logic       init;
+    logic       init_flag;
+    logic [9:0] rrp;
+  } group_kind_t;
+
+  function automatic group_kind_t classify_group(logic [511:0] group);
+    group_kind_t kind;
+    flit_t f;
+    bit sr_all;
+    bit cea_all;
+    bit init_all;
+    bit sr_any;
+    bit cea_any;
+    bit init_any;
+    kind = '0;
+    sr_all = 1;
+    cea_all = 1;
+    init_all = 1;
+    sr_any = 0;
+    cea_any = 0;
+    init_any = 0;
+    for (int lane = 3; lane >= 0; lane--) begin
+      f = group[lane*128 +: 128];
+      if (f == '0) continue;
+      if (f_cmd(f) == CMD_IRTRY && good_single(f)) begin
+        init_all = 0;
+        if (f[16]) begin
+          sr_any = 1;
+          kind.rrp = f_rrp(f);
+        end
+        else sr_all = 0;
+        if (f[17]) cea_any = 1;
+        else cea_all = 0;
+      end else if (f_cmd(f) == CMD_INIT && good_single(f)) begin
+        sr_all = 0;
+        cea_all = 0;
+        init_any = 1;
+        kind.init_flag = f[16];
+      end else begin
+        sr_all = 0;
+        cea_all = 0;
+        init_all = 0;
+      end
+    end
+    kind.start_retry = sr_all && sr_any;
+    kind.clear_abort = cea_all && cea_any;
+    kind.init = init_all && init_any;
+    return kind;
   endfunction
 
   // transaction packet as the transaction layer offers it (tail fields zero)

@@ -33,12 +33,19 @@ module phobos_tl_agent
   int ready_mode = 1;
   int ready_pct = 100;
   int latency_bound = 10;
+  // the transaction layer is in neither reset domain, so it may go on offering an open packet across a link reset
+  bit keep_open_on_reset = 0;
 
   // observations
   int tx_taken_flits = 0;
   int rx_taken_flits = 0;
   int window_rx_flits = 0;
   int window_rx_short = 0;
+
+  // the last group taken at tl_tx
+  int         taken_groups = 0;
+  logic [3:0] taken_valid = '0;
+  logic [3:0] taken_sop = '0;
 
   packet_t source[$];
   packet_t staged[$];
@@ -140,6 +147,9 @@ module phobos_tl_agent
     if (tl_rx_valid != 0 && link_in_reset) fail("tl_rx_valid not zero while the link domain is in reset");
     if ($isunknown(tl_tx_ready) && !link_in_reset && cycle > 8) fail("tl_tx_ready unknown");
     if (taken) begin
+      taken_groups++;
+      taken_valid = tl_tx_valid;
+      taken_sop = tl_tx_sop & tl_tx_valid;
       for (int lane = 0; lane < 4; lane++) begin
         if (tl_tx_valid[lane]) tx_taken_flits++;
         if (tl_tx_valid[lane] && tl_tx_sop[lane]) begin
@@ -148,7 +158,7 @@ module phobos_tl_agent
         end
       end
     end
-    if (link_in_reset) begin
+    if (link_in_reset && !keep_open_on_reset) begin
       abandon_open();
       staged.delete();
       taken = 1;

@@ -26,7 +26,7 @@ Units
      - function
    * - receive framer
      - rx_framer
-     - PHY input register, per-lane decode, packet boundaries, IRTRY and INIT scan in every lane
+     - PHY input register, per-lane decode, IRTRY and INIT burst groups, packet boundaries, StartRetry requests
    * - receive check
      - rx_check
      - per-lane CRC terms, running remainder, CRC, length, SEQ and FRP checks, error abort, tail fields out
@@ -103,7 +103,7 @@ cycle n.
      - 8
    * - StartRetry at phy_rx_data to the first replayed flit at phy_tx_data
      - 12 cycles
-     - rx_start_retry and the ClearErrorAbort group at 3, request at the retry buffer at 4, bank read at 5, replay rotator at 6, CRC at 7 and 8, at phy_tx_data in cycle 9
+     - rx_start_retry and the first ClearErrorAbort group at 3, request at the retry buffer and the second group at 4, bank read at 5, replay rotator at 6, CRC at 7 and 8, at phy_tx_data in cycle 9; a request that acts at a burst's second group counts from its first group, one cycle more
      - 9, and 11 with an open packet
    * - transaction input to phy_tx_data
      - none
@@ -164,8 +164,10 @@ RTL holds no hand-typed table. A packet that continues through a whole group
 updates the running remainder as R times the four-flit matrix XOR the group's
 terms, and a packet that ends in lane e closes as R times the matrix for e+1
 flits XOR its terms. IRTRY and INIT flits are checked on their own in every
-lane with the single-flit term, which lets the receiver find them in error
-abort, when packet boundaries are unknown.
+lane with the single-flit term. The framer marks a group in which every flit
+is zero or a good IRTRY of one kind (or a good INIT), and keeps the mark of
+the group before, so a burst is found in error abort, when packet boundaries
+are unknown, without trusting any packet's payload.
 
 Memories
 --------

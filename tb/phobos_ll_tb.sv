@@ -69,7 +69,7 @@ module phobos_ll_tb;
   tag_t [3:0]   rx_tag;
   tag_t [3:0]   up_tag;
 
-  phobos_ll #(.TAIL_SLOTS(TAIL_SLOTS)) dut (
+  phobos_ll dut (
     .link_clk      (link_clk),
     .link_rst_n    (link_rst_n),
     .phy_rx_data   (phy_rx_data),

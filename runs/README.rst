@@ -151,13 +151,23 @@ SRAM views is an estimate.
      - 0 router markers; deck clean
      - 64,094 standard cells placed
      - 9,357 of standard cells
+   * - `ninth route, link-layer mends <ninth_route.rst>`_
+     - 9bf4753 (bench 0e0de18)
+     - one make final from a clean clone, the hand-off set and project checks by their targets, then sign-off with --record (SIGNOFF PASS, 28 groups)
+     - +5.0 (sign-off)
+     - 0
+     - +7.5 (func), +5.6 (shift)
+     - 0
+     - 0 router markers; deck clean
+     - 64,231 standard cells placed
+     - 9,365 of standard cells
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit d5f3ea3, the last that changed rtl/. The first
-full pass (third route) called for no RTL change: its misses are in timing
-closure, the layout and the decks, and the mutant bar. From here an RTL
+The RTL was frozen at commit d5f3ea3 from the third route to the eighth.
+The link-layer mends of 95cb4b7 and 9bf4753 changed it, each with a bench
+phase that fails on d5f3ea3, and the ninth route is their layout. An RTL
 change needs a reason from a report, a review finding or a failing test,
 written in its commit.
 
@@ -178,3 +188,7 @@ Release 1.2 is 812e520, the commit of the eighth route
 signs it off with SIGNOFF PASS, the record of the seventh route included,
 and every project check passes on that build: signoff/pending holds no row.
 Sign-off then ran with --record on the same build (runs/signoff.csv).
+
+The ninth route, of 9bf4753, signs off with SIGNOFF PASS and --record
+(runs/signoff.csv), and is not a release: its build ran make final once and
+then each later step by its target, not one make signoff with --release.

@@ -28,9 +28,12 @@ initialization.
      - note
    * - TAIL_SLOTS
      - 4
-     - tails resolved and sent per group. 2 and 3 build and work, but they
-       cut the throughput of short packets below 4 flits per cycle, and they
-       do not reduce the cell count (runs/trial_placement.rst)
+     - tails resolved and sent per group. 2 and 3 build and work, but a
+       header is refused once TAIL_SLOTS tails are in its group, even when
+       its own tail falls in a later group. Single-flit packets then run at
+       2 flits per cycle with either, and a mix of 2 to 9 flits at 3.9 with
+       2 (4 with 3). They do not reduce the cell count
+       (runs/trial_placement.rst)
    * - initial transmit credits
      - 256 flits
      - the far end's input buffer, taken as the same block's
@@ -94,7 +97,9 @@ Clocks
 
 link_clk comes from the PHY transmit PLL and enters at the middle of the
 south edge. hclk comes from the configuration fabric and is asynchronous to
-link_clk. With hclk stopped the link runs on the reset value of CTRL.
+link_clk. With hclk stopped the link keeps the CTRL value that it last
+pulled, and it takes the reset value of CTRL only after a link reset. A link
+reset while hclk is stopped raises no LINK_DOWN (interface, Resets).
 scan_clk is used only with test_mode high, when both clock muxes select it.
 
 .. list-table::
@@ -311,8 +316,12 @@ Resets
      - active low, deasserted synchronously to hclk
      - 2 hclk cycles
 
-Either may be asserted alone while the other domain runs, and no order is
-needed between them at power-up, provided each clock runs during its reset.
+Either may be asserted alone while the other domain runs, provided each
+clock runs during its reset. At power-up, hresetn must rise no earlier than
+2 hclk cycles after the fourth link_clk edge that samples link_rst_n low.
+Otherwise the register file may take the link domain's power-up state for
+events and set IRQ_STATUS causes, which software then clears after the link
+reset.
 Counting the first rising edge of link_clk that samples link_rst_n low as
 edge 1, the link domain's outputs take their reset values at edge 4 and keep
 them until the fourth rising edge that samples link_rst_n high. After a link

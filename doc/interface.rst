@@ -317,10 +317,22 @@ the PHY losing training), the block ignores every received INIT flit for
 INIT_GUARD cycles. INIT_GUARD is 256 link_clk cycles and must exceed the
 link's round trip, including both PHYs.
 
+The guard is counted inside the block. At the pins, the first INIT flit that
+counts after link_rst_n is the one sampled by the 251st edge after the
+fourth edge that samples link_rst_n high. After the PHY loses training while
+the link is up, it is the one sampled by the 254th edge after the first edge
+that samples phy_rx_valid or phy_tx_ready low. After a link failure, it is
+the one sampled by the 247th edge after the edge at which the first INIT
+group appears on phy_tx_data. A fall of phy_rx_valid or phy_tx_ready while
+the block is down does not start the guard again, unless the fall stops a
+link-up that a received INIT with FLAG_A = 1 has just completed.
+
 When the link is up, an INIT with FLAG_A = 0 means that the far end has been
 reset, so the block clears the link and starts again at step 2. An INIT with
 FLAG_A = 1 is ignored for INIT_GUARD cycles after link-up, since the far end
-may still be finishing its own initialization. A later one means that the
+may still be finishing its own initialization. At the pins, the first one
+that counts is sampled by the 248th edge after the edge at which the first
+group after the INIT groups appears on phy_tx_data. A later one means that the
 far end never received an INIT with FLAG_A = 1 from this block and is still
 down, so nothing sent since link-up has been accepted. The block then clears
 the link and starts again at step 3, with that INIT counted as received, so
@@ -334,9 +346,16 @@ number and pointer is zero. No tokens are owed.
 The PHY raises phy_rx_valid and phy_tx_ready once its lanes are trained and
 then keeps them high in every cycle. While either is low, phy_rx_data is
 ignored, the block stays down and it restarts initialization at step 1. If
-either falls while the link is up, the link is cleared. Flits sent in the
-cycles around such a fall may be lost, which is harmless because both ends
-then initialize again.
+either falls while the link is up, the link is cleared.
+
+The block registers phy_rx_valid and phy_tx_ready twice before it uses them,
+so it sees them two cycles after the pins. In the two cycles after a fall it
+can therefore still come up, counting as sent an INIT that the PHY did not
+take, raise tl_tx_ready for a cycle and take a group, which the clear then
+drops. After phy_rx_valid falls it can also put a cut packet on phy_tx_data
+ahead of its INIT groups, so the far end counts an error first. Flits sent
+in the cycles around a fall may be lost or cut, which is harmless because
+both ends then initialize again.
 
 The link is also cleared when retry attempts run out (see below). Clearing
 the link ends error abort and any replay. Flits that were in the input
@@ -373,8 +392,11 @@ buffer places that the transaction layer has freed and that have not yet been
 returned.
 
 When no transaction packet is sent in a cycle, the block sends a TRET if
-tokens are owed, else a PRET if the RRP last sent differs from the current
-one. Idle groups are all NULL, so an idle link sends zeros.
+tokens are owed, else a PRET if the current RRP differs from the one that was
+current when it issued its last flit with an RRP. The RRP itself is written
+into the tail at the output three cycles after the issue, so a PRET can
+repeat the RRP just sent by a PRET, a TRET or a transaction packet. Idle
+groups are all NULL, so an idle link sends zeros.
 
 Receive rules
 -------------
@@ -415,9 +437,29 @@ carry the expected SEQ and FRP.
 
 If no ClearErrorAbort arrives within RETRY_TIMEOUT cycles of the last
 StartRetry burst, the receiver sends another burst with the current last
-good FRP. After RETRY_LIMIT bursts without a ClearErrorAbort, the block
-reports LINK_FAILED and clears the link, which starts link initialization
-again.
+good FRP. At the pins, a repeat burst starts RETRY_TIMEOUT + 3 cycles after
+the first flit of the burst before it, or up to two cycles later when it
+waits for the end of a packet open at tl_tx. A ClearErrorAbort stops the
+repeat only if it is at phy_rx_data at least 10 cycles before the repeat
+would start. After RETRY_LIMIT bursts without a ClearErrorAbort, the block
+reports LINK_FAILED and clears the link one RETRY_TIMEOUT after the last
+burst, with its first INIT group at phy_tx_data RETRY_TIMEOUT + 4 cycles
+after the first flit of that burst. Link initialization then starts again.
+
+The far end must answer before the repeat, so RETRY_TIMEOUT must be at least
+the link's round trip plus 18 cycles. The round trip counts the cycles from
+a group at phy_tx_data to the far end's phy_rx_data and back, 0 for a direct
+connection. The far end's ClearErrorAbort leaves it at most 11 cycles after
+the StartRetry burst reaches it, and it must reach this block 10 cycles
+before the repeat, which starts 3 cycles after the timeout. With a shorter
+timeout the repeat goes out before the first ClearErrorAbort arrives, the
+far end replays twice and the second replay fails the FRP check. Every error
+then starts another error abort, and the link never settles. The reset value
+of 1024 is safe for every round trip that INIT_GUARD allows.
+
+An entry into error abort whose StartRetry burst has not gone out when error
+abort ends sends none. Two entries made before a burst goes out therefore
+share that burst, which carries the last good FRP at the time it is sent.
 
 A good StartRetry flit from the far end asks this block to replay. A run of
 StartRetry flits is one request, and only the first good flit of the run
@@ -475,22 +517,35 @@ must be held low for at least 2 hclk cycles. An AHB transfer whose address
 phase is in the first cycle after hresetn rises is taken and completed
 normally.
 
-Either domain may be reset while the other runs. A link reset alone clears
-the link state, so the far end sees INIT flits and clears its own link. The
-registers on the hclk side keep their values, and the link domain reloads
-its copy of CTRL within 20 hclk cycles of leaving reset. Until then it uses
-the reset values of CTRL. While the link domain is in reset, STATUS.LINK_RESET
-reads 1 and the link-domain status fields read as after reset. An hresetn
-alone returns every register to its reset value and the link domain picks up
-the reset value of CTRL within 20 hclk cycles, but it does not disturb the
-link. Events that the link domain records while hresetn is low are reported
-after it ends. A transfer between the clock domains is never repeated by a
-reset of either end. Each is a four-phase handshake, which returns to rest
-from any reset. An hresetn never loses one. A link reset loses the
-link-domain events that have not yet reached the hclk side, since it clears
-the link domain. It raises LINK_DOWN itself if the link was up.
+At power-up, hresetn must rise no earlier than 2 hclk cycles after the fourth
+edge that samples link_rst_n low. The register file cannot tell a link
+domain that has never been reset from one that runs on through an hresetn
+alone, whose events it must report. If hresetn rises earlier, it may take
+the link domain's power-up state for a status snapshot and set any of the
+IRQ_STATUS causes with no event behind them, so software must then clear
+IRQ_STATUS after the link reset.
 
-The link works with its reset configuration when hclk is stopped.
+Either domain may be reset while the other runs. A link reset alone clears the
+link state, so the far end sees INIT flits and clears its own link. The
+registers on the hclk side keep their values, and the link domain reloads its
+copy of CTRL within 20 hclk cycles of leaving reset, at the rated clocks.
+Until then it uses the reset values of CTRL. While the link domain is in
+reset, STATUS.LINK_RESET reads 1 and the link-domain status fields read as
+after reset. An hresetn alone returns every register to its reset value and
+the link domain picks up the reset value of CTRL within 20 hclk cycles, but it
+does not disturb the link. Events that the link domain records while hresetn
+is low are reported after it ends. A transfer between the clock domains is
+never repeated by a reset of either end. Each is a four-phase handshake, which
+returns to rest from any reset. An hresetn never loses one. A link reset loses
+the link-domain events that have not yet reached the hclk side, since it
+clears the link domain. It raises LINK_DOWN itself if the link was up.
+
+The link runs on when hclk is stopped. It keeps the CTRL value that it last
+pulled, and it takes the reset values of CTRL only after a link reset. The
+written value returns within 20 hclk cycles after hclk restarts. Events
+recorded while hclk is stopped are reported after it restarts, except those
+that a link reset clears. A link reset while hclk is stopped is never seen
+on the hclk side, so no LINK_DOWN follows the restart.
 
 Registers
 ---------
@@ -518,12 +573,12 @@ the data phase, and a read in the next transfer returns the new value.
      - CTRL
      - RW
      - 0x0007_0400
-     - 15:0 RETRY_TIMEOUT in link_clk cycles (values below 64 act as 64), 19:16 RETRY_LIMIT (0 acts as 1)
+     - 15:0 RETRY_TIMEOUT in link_clk cycles, at least the link's round trip plus 18 (Errors and retry), values below 64 act as 64, 19:16 RETRY_LIMIT (0 acts as 1)
    * - 0x08
      - STATUS
      - RO
      - 0x0000_0000
-     - 0 LINK_UP, 1 ERROR_ABORT, 2 REPLAY_ACTIVE, 3 LINK_RESET
+     - 0 LINK_UP, 1 ERROR_ABORT, 2 REPLAY_ACTIVE (set while a replay request waits, while the transmitter issues a StartRetry or ClearErrorAbort burst and while it replays, but not while the far end replays to this block), 3 LINK_RESET
    * - 0x0C
      - IRQ_STATUS
      - RW1C
@@ -538,7 +593,7 @@ the data phase, and a read in the next transfer returns the new value.
      - CREDITS
      - RO
      - 0x0000_0000
-     - 8:0 transmit credits, 26:16 free retry-buffer places (0 to 1023)
+     - 8:0 transmit credits, 26:16 free retry-buffer places (0 to 1023), both 0 while the link is down
    * - 0x18
      - RX_ERRORS
      - RO
@@ -552,8 +607,10 @@ the data phase, and a read in the next transfer returns the new value.
 
 Unused bits read as zero. STATUS, CREDITS, RX_ERRORS and REPLAYS are
 snapshots of the link domain, refreshed at least every 20 hclk cycles, so
-they lag the link by that much. LINK_RESET is the link domain's reset state
-seen through a synchronizer.
+they lag the link by that much. This bound, and the 20 hclk cycles given for
+the interrupt causes and the CTRL reload, hold at the rated clocks, link_clk
+at 1.125 GHz and hclk at 500 MHz. LINK_RESET is the link domain's reset
+state seen through a synchronizer.
 
 The interrupt causes are events in the link domain: the link came up, the
 link went down, the receiver entered error abort, retry attempts ran out, and

@@ -100,7 +100,7 @@ cycle n.
    * - tail at phy_rx_data to that packet's first flit at tl_rx_data, empty buffer
      - 10 cycles
      - input register at 0, lane decode and single-flit CRC scan at 1, boundaries at 2, packet CRC, SEQ and FRP at 3, error abort and commit at 4, macro write and commit pointer at 5, read issue at 6, rotator and output group at 7, at tl_rx_data in cycle 8
-     - 8
+     - 8, and 10 right after link-up
    * - StartRetry at phy_rx_data to the first replayed flit at phy_tx_data
      - 12 cycles
      - rx_start_retry and the ClearErrorAbort group at 3, request at the retry buffer at 4, bank read at 5, replay rotator at 6, CRC at 7 and 8, at phy_tx_data in cycle 9
@@ -110,6 +110,10 @@ cycle n.
      - input register, check register with the length prefix, credit check and split, SEQ and FRP, retry write and CRC terms, at phy_tx_data 6 cycles after the group is taken
      - 6
 
+The read side starts issuing reads two cycles after link-up, so that no flit
+is at tl_rx while the block's last INIT group is still on its way to the PHY.
+A packet whose tail arrives in the group right after the INIT that brings the
+link up therefore takes 10 cycles, the bound, and one a group later takes 9.
 A replay request that arrives while a 9-flit transaction packet is open at
 tl_tx waits for the packet to finish, which adds up to two cycles, so the
 worst replay latency is 11 of the 12 allowed. The testbench asserts both

@@ -243,8 +243,9 @@ Mutants
 The draw of the new RTL has three survivors (sign-off's mutants group, 29 of
 30 and 18 of 20, two others proved equivalent). Survivor 20 sticks a term of
 u_rx_framer.recognized at 0. It is believed to hit one lane, whose part the
-burst's other flits take, as no phase times which flit of a burst acts, and
-it stays open for a phase that does. Survivor 109 loads the CTRL shadow in
+burst's other flits take. The replay run (seed 4) with +debug gives the same
+71,358 lines with and without it, so no phase yet meets a case where that
+lane alone can act, and it stays open for one that does. Survivor 109 loads the CTRL shadow in
 every hclk cycle, which the ports do not show within the 20-cycle bound of
 the CTRL reload. Survivor 92 is the one believed equivalent on the eighth
 route.

@@ -308,8 +308,11 @@ token counts, sequence numbers and pointers are cleared.
    FLAG_A = 1. An INIT with FLAG_A = 0 received while down cancels an
    earlier INIT with FLAG_A = 1, since the far end has been reset in between.
 
-An INIT flit is recognized in any lane while the block is down or in error
-abort, and at a packet start while the link is up.
+An INIT flit is recognized in any lane while the block is down and at a
+packet start while the link is up. In error abort only two INIT groups in
+consecutive cycles count, at the second group, with its INIT flits' FLAG_A.
+An INIT group holds nothing but good INIT flits and NULL flits, with at least
+one INIT flit.
 
 INIT flits from before a reset may still be on the wire, so after
 link_rst_n, and after a clear that the block starts itself (link failure or
@@ -362,7 +365,10 @@ the link ends error abort and any replay. Flits that were in the input
 buffer but not yet taken by the transaction layer are discarded, and so is
 the rest of a packet that was open at tl_tx: its remaining flits are taken
 and dropped when tl_tx_ready rises again, up to the next flit with its start
-mark. The transaction layer is told through the LINK_DOWN interrupt cause.
+mark. A link reset drops the rest of an open packet in the same way, since
+the transaction layer is not reset with the link domain. At power-up this
+drops nothing, because the first packet carries its start mark. The
+transaction layer is told through the LINK_DOWN interrupt cause.
 
 Transmit rules
 --------------
@@ -428,53 +434,84 @@ shows it:
 * more than TAIL_SLOTS packet tails in one group.
 
 In error abort the receiver drops every packet, commits nothing and applies
-no RTC or RRP other than a StartRetry's. Its own transmitter sends a StartRetry burst: four IRTRY
-flits with FLAG_A = 1 and RRP equal to the last good FRP, in groups of at
-most TAIL_SLOTS. The receiver looks for IRTRY and INIT flits in every lane
-while in error abort. A good IRTRY with FLAG_B = 1 (ClearErrorAbort) ends
-error abort, and the next flit starts a packet. The packet after it must
-carry the expected SEQ and FRP.
+no RTC or RRP other than a StartRetry's. Its own transmitter sends a
+StartRetry burst. Every IRTRY burst, StartRetry (FLAG_A = 1) or
+ClearErrorAbort (FLAG_B = 1), takes two whole groups in consecutive cycles
+and starts at a group boundary. Each group holds TAIL_SLOTS IRTRY flits in
+flits 0 to TAIL_SLOTS - 1, NULL flits in the rest and nothing else, so a
+burst has 8 IRTRY flits at TAIL_SLOTS 4, 6 at TAIL_SLOTS 3 and 4 at
+TAIL_SLOTS 2. Both kinds carry the last good FRP as RRP.
 
-If no ClearErrorAbort arrives within RETRY_TIMEOUT cycles of the last
+On receive, a burst group of a kind is a group in which every flit is a NULL
+flit or a good single-flit IRTRY of that kind, with at least one such IRTRY.
+A burst is two burst groups of the same kind in consecutive cycles. An IRTRY
+with both flags belongs to both kinds. Error abort ends only at a
+ClearErrorAbort burst, however soon it follows the error. It ends after the
+burst's second group, and the next group starts a packet. Errors in the
+flits of those two groups, such as more than TAIL_SLOTS tails in one of
+them, belong to the error abort that the burst ends. The packet after the
+burst must carry the expected SEQ and FRP. A ClearErrorAbort burst outside
+error abort also restarts the framing after its second group, where the
+framing is aligned anyway.
+
+A transaction packet's payload can never pass for a burst or for a pair of
+INIT groups. A packet has at most seven flits between its first and its
+last, so any eight consecutive flits include a first or last flit of a
+packet, or a link-layer flit. The first flit of a transaction packet has a
+transaction command. The last carries the CRC of the whole packet, which
+passes as its own single-flit CRC only by chance, with the odds (2^-32) of
+any corrupted flit passing CRC-32K.
+
+If no ClearErrorAbort burst arrives within RETRY_TIMEOUT cycles of the last
 StartRetry burst, the receiver sends another burst with the current last
 good FRP. At the pins, a repeat burst starts RETRY_TIMEOUT + 3 cycles after
 the first flit of the burst before it, or up to two cycles later when it
-waits for the end of a packet open at tl_tx. A ClearErrorAbort stops the
-repeat only if it is at phy_rx_data at least 10 cycles before the repeat
-would start. After RETRY_LIMIT bursts without a ClearErrorAbort, the block
-reports LINK_FAILED and clears the link one RETRY_TIMEOUT after the last
-burst, with its first INIT group at phy_tx_data RETRY_TIMEOUT + 4 cycles
-after the first flit of that burst. Link initialization then starts again.
+waits for the end of a packet open at tl_tx. A ClearErrorAbort burst stops
+the repeat only if its second group is at phy_rx_data at least 10 cycles
+before the repeat would start, and a repeat that has not started when error
+abort ends is not sent. After RETRY_LIMIT bursts without a ClearErrorAbort
+burst, the block reports LINK_FAILED and clears the link one RETRY_TIMEOUT
+after the last burst, with its first INIT group at phy_tx_data
+RETRY_TIMEOUT + 4 cycles after the first flit of that burst. Link
+initialization then starts again.
 
 The far end must answer before the repeat, so RETRY_TIMEOUT must be at least
 the link's round trip plus 18 cycles. The round trip counts the cycles from
 a group at phy_tx_data to the far end's phy_rx_data and back, 0 for a direct
-connection. The far end's ClearErrorAbort leaves it at most 11 cycles after
-the StartRetry burst reaches it, and it must reach this block 10 cycles
-before the repeat, which starts 3 cycles after the timeout. With a shorter
-timeout the repeat goes out before the first ClearErrorAbort arrives, the
-far end replays twice and the second replay fails the FRP check. Every error
-then starts another error abort, and the link never settles. The reset value
-of 1024 is safe for every round trip that INIT_GUARD allows.
+connection. The second group of the far end's ClearErrorAbort burst leaves
+it at most 11 cycles after the first group of the StartRetry burst reaches
+it, and it must reach this block 10 cycles before the repeat, which starts 3
+cycles after the timeout. With a shorter timeout the repeat goes out before
+the first ClearErrorAbort burst arrives, the far end replays twice and the
+second replay fails the FRP check. Every error then starts another error
+abort, and the link never settles. The reset value of 1024 is safe for every
+round trip that INIT_GUARD allows.
 
 An entry into error abort whose StartRetry burst has not gone out when error
 abort ends sends none. Two entries made before a burst goes out therefore
 share that burst, which carries the last good FRP at the time it is sent.
 
-A good StartRetry flit from the far end asks this block to replay. A run of
-StartRetry flits is one request, and only the first good flit of the run
-acts. A run ends at a good flit that is neither a StartRetry nor a NULL, and
-after 8 cycles without a good StartRetry flit, so a burst that the far end
-repeats after its timeout is always a new request. Flits that fail their CRC
-neither extend nor end a run.
+A good StartRetry flit from the far end asks this block to replay. Outside
+error abort, a good StartRetry flit at a packet start acts at once. In error
+abort, and from a packet start with a length error or a NULL flit that is
+not zero until the next ClearErrorAbort burst, only a StartRetry burst acts,
+at its second group and with the RRP of that group's StartRetry flits. A
+CRC, sequence, room or tail-slot error is found two stages behind the
+framing and stops StartRetry flits at packet starts from the third group
+after it. Framing holds in the two groups between, since these errors leave
+the length fields whole. A run of StartRetry flits is one request, and it
+acts once. A run ends at a good flit that is neither a StartRetry nor a
+NULL, and after 8 cycles without a good StartRetry flit, so a burst that the
+far end repeats after its timeout is always a new request. Flits that fail
+their CRC neither extend nor end a run.
+
 On a request with pointer P the transmitter:
 
 1. frees the retry buffer up to P;
 2. finishes the transaction packet that is open at tl_tx, if any, and takes
    no new packet;
-3. sends a ClearErrorAbort burst: four IRTRY flits with FLAG_B = 1 and RRP
-   at its current value, in groups of at most TAIL_SLOTS (the REPLAY event
-   is recorded when the first of them is sent);
+3. sends a ClearErrorAbort burst with RRP at its current value (the REPLAY
+   event is recorded when its first group is sent);
 4. sends every packet kept in the retry buffer from P on, in order, with SEQ,
    FRP and RTC as first sent, RRP set to its current value and a new CRC;
 5. resumes new traffic.
@@ -482,7 +519,12 @@ On a request with pointer P the transmitter:
 A StartRetry request that arrives during a replay restarts the replay from
 its own pointer after the ClearErrorAbort burst. Both ends may be in error
 abort at once, and each then serves the other's request while waiting for
-its own.
+its own. When the block serves a request while its own StartRetry burst is
+due, its burst carries both flags, since both kinds carry the last good FRP
+as RRP. A request that arrives during the block's own StartRetry burst turns
+that burst's second group into the first of a burst with both flags. Apart
+from these, the own burst goes out at the next packet boundary outside a
+replay.
 
 Latency
 -------
@@ -538,7 +580,13 @@ is low are reported after it ends. A transfer between the clock domains is
 never repeated by a reset of either end. Each is a four-phase handshake, which
 returns to rest from any reset. An hresetn never loses one. A link reset loses
 the link-domain events that have not yet reached the hclk side, since it
-clears the link domain. It raises LINK_DOWN itself if the link was up.
+clears the link domain. It raises LINK_DOWN itself if the link was up, which
+the hclk side follows through its own synchronizer, so the LINK_DOWN comes
+also for a link reset right after hresetn or right after link-up. The
+LINK_UP cause of a link-up that a link reset ends within 20 hclk cycles may
+be lost. If the link comes up at the second or third edge that samples
+link_rst_n low, just before the outputs take their reset values, tl_tx_ready
+is high for at most one cycle and LINK_DOWN may be missed as well.
 
 The link runs on when hclk is stopped. It keeps the CTRL value that it last
 pulled, and it takes the reset values of CTRL only after a link reset. The

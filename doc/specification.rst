@@ -26,16 +26,16 @@ Units
      - function
    * - receive framer
      - rx_framer
-     - PHY input register, per-lane decode, packet boundaries, IRTRY and INIT scan in every lane
+     - PHY input register, per-lane decode, IRTRY and INIT burst groups, packet boundaries, StartRetry requests
    * - receive check
      - rx_check
-     - per-lane CRC terms, running remainder, CRC, length, SEQ and FRP checks, error abort, tail fields out
+     - per-lane CRC terms, running remainder, CRC, length, SEQ and FRP checks, error abort and its end, INIT reports, tail fields out
    * - input buffer
      - input_buffer
      - write compaction and rotator, 8 fakeregfile_64x64, write, commit and read pointers, read rotator, output group
    * - transmit stamper
      - tx_stamper
-     - transaction input register and skid, credit and retry-space check, SEQ, FRP, RRP and RTC, link-layer packets, replay control
+     - transaction input register and skid, credit and retry-space check, SEQ, FRP, RRP and RTC, link-layer packets and two-group IRTRY bursts, replay control
    * - transmit CRC
      - tx_crc
      - new and replayed stream mux, per-lane CRC terms, running remainder, CRC insertion, PHY output register
@@ -44,13 +44,13 @@ Units
      - 4 fakeram_256x128, write rotator, write and acknowledge pointers, replay reads, replay rotator and RRP re-stamp
    * - link control
      - link_control
-     - initialization handshake, retry timer and attempts, link failure, link clear
+     - initialization handshake, StartRetry requests, retry timer and attempts, link failure, link clear
    * - counters
      - token_counters
      - transmit credits and tokens owed
    * - register file
      - ahb_regs
-     - AHB-Lite slave, configuration, status, counters, interrupts and both crossings
+     - AHB-Lite slave, configuration, status, counters, interrupts, the two handshakes and the reset and link-up synchronizers
    * - wrappers
      - sram_2p_64x64, sram_1p_256x128, clock_gate, clock_mux, sync_cell, reset_sync
      - macros, ICG, clock mux and synchronizer cells
@@ -79,9 +79,48 @@ the credits and the retry space. Accepted packets are stamped with SEQ, FRP,
 RRP and RTC, written to the retry buffer, and passed to the CRC unit, which
 inserts the CRC and drives the PHY output register. Link-layer packets (INIT,
 IRTRY, TRET and PRET) are inserted by the stamper at group boundaries where no
-packet is open. A replay reads the retry buffer four flits per cycle, rotates
-the stream to lane order, re-stamps RRP and joins the new stream ahead of the
-CRC unit.
+packet is open, and an IRTRY burst takes two whole groups. A replay reads the
+retry buffer four flits per cycle, rotates the stream to lane order, re-stamps
+RRP and joins the new stream ahead of the CRC unit.
+
+Error abort and IRTRY bursts
+----------------------------
+
+The framer classes each decoded group as a StartRetry, ClearErrorAbort or INIT
+group (start_retry_group, clear_abort_group and init_group). Each class is
+kept in a register for one cycle, and a class seen in two consecutive groups
+is a complete burst (start_retry_burst, clear_abort_burst and init_burst).
+The framing runs on through error abort, and a ClearErrorAbort burst sets
+flits_left to zero, so the next group starts a packet. The framed group
+carries the burst's end (framed_resume) and the INIT pair (framed_init_burst)
+to the checker.
+
+The checker ends error abort at stage_resume and drops any error found in the
+same group, so an error in the ClearErrorAbort burst's second group, such as
+too many tails, starts no new abort. INIT flits are reported in any lane while
+the receive side is down, at packet starts while the framing is good, and
+otherwise only with an INIT pair.
+
+A StartRetry flit at a packet start is a request while the framing is trusted.
+The framer stops trusting it at the first packet start with a length error or
+a NULL flit that is not zero (lost_q), and while the checker reports error
+abort. The checker's state reaches the framer two groups late, so after a
+ClearErrorAbort burst it still shows the abort that the burst ended, and the
+framer ignores it for those two cycles (resumed_q). While the framing is not
+trusted, only the second group of a complete StartRetry burst is a request. A
+run of StartRetry flits is served once (served_q).
+
+The stamper sends each burst as two groups with TAIL_SLOTS IRTRY flits from
+lane 0. The first group is issued at a packet boundary, and burst_second_q
+forces the second in the next cycle, with the flags kept in burst_flag_a_q
+and burst_flag_b_q. A replay request starts a ClearErrorAbort burst
+(start_clear_abort), and it sets FLAG_A as well when link_control's request
+for our own StartRetry burst is up. A request that arrives after the first
+group of our own StartRetry burst replaces its second group, so the two
+groups of both kinds that follow complete both bursts. Otherwise our own
+burst starts (start_start_retry) only at a packet boundary outside a replay.
+link_control withdraws its request (retry_request_q) when error abort ends,
+so a repeat that the stamper has not started is not sent.
 
 Pipeline and latency
 --------------------
@@ -103,7 +142,7 @@ cycle n.
      - 8, and 10 right after link-up
    * - StartRetry at phy_rx_data to the first replayed flit at phy_tx_data
      - 12 cycles
-     - rx_start_retry and the ClearErrorAbort group at 3, request at the retry buffer at 4, bank read at 5, replay rotator at 6, CRC at 7 and 8, at phy_tx_data in cycle 9
+     - rx_start_retry and the first ClearErrorAbort group at 3, request at the retry buffer and the second group at 4, bank read at 5, replay rotator at 6, CRC at 7 and 8, at phy_tx_data in cycle 9; a request that acts at a burst's second group counts from its first group, one cycle more
      - 9, and 11 with an open packet
    * - transaction input to phy_tx_data
      - none
@@ -168,8 +207,10 @@ RTL holds no hand-typed table. A packet that continues through a whole group
 updates the running remainder as R times the four-flit matrix XOR the group's
 terms, and a packet that ends in lane e closes as R times the matrix for e+1
 flits XOR its terms. IRTRY and INIT flits are checked on their own in every
-lane with the single-flit term, which lets the receiver find them in error
-abort, when packet boundaries are unknown.
+lane with the single-flit term. The framer marks a group in which every flit
+is zero or a good IRTRY of one kind (or a good INIT), and keeps the mark of
+the group before, so a burst is found in error abort, when packet boundaries
+are unknown, without trusting any packet's payload.
 
 Memories
 --------
@@ -298,9 +339,9 @@ link_clk sinks, at most 80 ps at every corner.
 Crossings
 ---------
 
-Three kinds of information cross between hclk and link_clk, and each uses a
-four-phase handshake whose request and acknowledge pass through two-flop
-sync_cell synchronizers.
+The configuration and the status cross between hclk and link_clk with
+four-phase handshakes whose request and acknowledge pass through two-flop
+sync_cell synchronizers, and two levels cross through synchronizers alone.
 
 * The link side pulls the configuration. It raises a request, the hclk side
   loads a held copy of CTRL and acknowledges, and the link side captures the
@@ -309,6 +350,10 @@ sync_cell synchronizers.
 * The link side pushes status snapshots with the events recorded since the
   last snapshot, and the hclk side sets the interrupt causes from them.
 * The link domain's reset state is synchronized into hclk as LINK_RESET.
+* The link-up state is synchronized into hclk and kept in link_was_up_q
+  until the next reset of either domain. A link reset raises LINK_DOWN when
+  either shows the link up, so LINK_DOWN never waits for a snapshot that
+  reports the link-up.
 
 A four-phase handshake returns to rest from a reset of either side. A side
 that leaves reset waits for the other's signal to match its own idle level
@@ -334,9 +379,11 @@ register-file storage gate is enabled from the registered reset state, so
 hresetn must last 2 hclk cycles.
 
 Each reset alone leaves the other domain running. A link reset clears the link
-state and re-initializes the link with the far end. An hresetn alone returns
-the registers to their reset values and the link picks up the reset CTRL
-through the next pull.
+state and re-initializes the link with the far end. The stamper leaves reset
+dropping flits at tl_tx up to the next start mark (dropping_q), since the
+transaction layer may still offer the rest of a packet that the reset cut. An
+hresetn alone returns the registers to their reset values and the link picks
+up the reset CTRL through the next pull.
 
 Test
 ----

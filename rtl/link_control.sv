@@ -2,7 +2,8 @@
 // INIT received, and the link comes up once the far end has sent FLAG_A = 1 and we have
 // sent it too. While up, a far-end INIT with FLAG_A = 0, a late INIT with FLAG_A = 1,
 // lost PHY training or retry attempts running out clear the link. In error abort we
-// request StartRetry bursts and time each one, counting attempts against the limit.
+// request StartRetry bursts and time each one, counting attempts against the limit. When the
+// attempts run out, the transmitter first finishes what it has on its way to the PHY.
 module link_control (
   input  logic        clk,
   input  logic        rst,
@@ -14,6 +15,7 @@ module link_control (
   input  logic        rx_init_set,
   input  logic        tx_start_retry_sent,
   input  logic        tx_init_set_sent,
+  input  logic        tx_quiet,
   input  logic [15:0] cfg_retry_timeout,
   input  logic [3:0]  cfg_retry_limit,
 
@@ -23,6 +25,7 @@ module link_control (
   output logic        send_init,
   output logic        init_seen,
   output logic        send_start_retry,
+  output logic        link_failing,
   output logic        event_link_up,
   output logic        event_link_down,
   output logic        event_link_failed
@@ -38,6 +41,7 @@ module link_control (
   logic        init_set_received_q;
   logic        init_set_sent_q;
   logic        retry_request_q;
+  logic        fail_pending_q;
   logic        timer_running_q;
   logic [15:0] timer_q;
   logic [3:0]  attempts_q;
@@ -51,12 +55,29 @@ module link_control (
   logic        timer_expired;
   logic        attempts_exhausted;
   logic        retry_failed;
+  logic        failing;
+  logic        link_failed;
 
   assign timer_load = (cfg_retry_timeout < MIN_RETRY_TIMEOUT) ? MIN_RETRY_TIMEOUT : cfg_retry_timeout;
   assign attempt_limit = (cfg_retry_limit == 4'd0) ? 4'd1 : cfg_retry_limit;
   assign timer_expired = timer_running_q & (timer_q == 16'd1);
   assign attempts_exhausted = attempts_q >= attempt_limit;
   assign retry_failed = up_q & timer_expired & rx_error_abort & attempts_exhausted;
+
+  // Link failure
+  // The far end is still up and framing what we send, so a packet cut by the clear would
+  // reach it as a CRC error. Once the attempts have run out we start nothing new and clear
+  // in the first cycle with nothing left on its way to the PHY.
+  assign failing = retry_failed | fail_pending_q;
+  assign link_failed = failing & tx_quiet;
+
+  always_ff @(posedge clk) begin
+    if (rst | go_down) begin
+      fail_pending_q <= 1'b0;
+    end else if (retry_failed) begin
+      fail_pending_q <= 1'b1;
+    end
+  end
 
   // INIT guard
   // INIT flits from before a reset or a clear of our own may still be on the wire, and
@@ -89,8 +110,8 @@ module link_control (
   logic own_clear;
 
   assign go_up = ~up_q & phy_trained & init_seen_q & init_set_received_q & init_set_sent_q;
-  assign own_clear = up_q & (~phy_trained | retry_failed);
-  assign go_down = up_q & (~phy_trained | rx_init_clear | late_init_set | retry_failed);
+  assign own_clear = up_q & (~phy_trained | link_failed);
+  assign go_down = up_q & (~phy_trained | rx_init_clear | late_init_set | link_failed);
 
   always_ff @(posedge clk) begin
     if (rst | own_clear | up_missed | go_up) begin
@@ -118,7 +139,7 @@ module link_control (
       send_init_q <= (~up_q & ~go_up) | go_down;
       event_up_q <= go_up;
       event_down_q <= go_down;
-      event_failed_q <= retry_failed;
+      event_failed_q <= failing & go_down;
     end
   end
 
@@ -132,8 +153,8 @@ module link_control (
       init_set_received_q <= 1'b0;
       init_set_sent_q <= 1'b0;
     end else if (go_down) begin
-      init_seen_q <= phy_trained & ~retry_failed & (rx_init_clear | late_init_set);
-      init_set_received_q <= phy_trained & ~retry_failed & ~rx_init_clear & late_init_set;
+      init_seen_q <= phy_trained & ~failing & (rx_init_clear | late_init_set);
+      init_set_received_q <= phy_trained & ~failing & ~rx_init_clear & late_init_set;
       init_set_sent_q <= 1'b0;
     end else if (~up_q & ~phy_trained) begin
       init_seen_q <= 1'b0;
@@ -159,9 +180,9 @@ module link_control (
   // StartRetry requests and attempt timer
   // The end of error abort withdraws a request whose burst has not started. The transmitter
   // finishes a burst that it has started, and one that finishes after error abort has ended
-  // starts no timer. Nothing is kept while the link is down.
+  // starts no timer. Nothing is kept while the link is down or failing.
   always_ff @(posedge clk) begin
-    if (rst | ~(up_q | go_up) | go_down) begin
+    if (rst | ~(up_q | go_up) | go_down | fail_pending_q) begin
       retry_request_q <= 1'b0;
       timer_running_q <= 1'b0;
       timer_q <= 16'd0;
@@ -184,7 +205,7 @@ module link_control (
         timer_q <= timer_q - 16'd1;
         if (timer_expired) begin
           timer_running_q <= 1'b0;
-          retry_request_q <= 1'b1;
+          retry_request_q <= ~attempts_exhausted;
         end
       end
     end
@@ -196,6 +217,7 @@ module link_control (
   assign send_init = send_init_q;
   assign init_seen = init_seen_q;
   assign send_start_retry = retry_request_q;
+  assign link_failing = fail_pending_q;
   assign event_link_up = event_up_q;
   assign event_link_down = event_down_q;
   assign event_link_failed = event_failed_q;

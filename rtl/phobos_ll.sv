@@ -81,6 +81,8 @@ module phobos_ll #(
   logic send_init;
   logic init_seen;
   logic send_start_retry;
+  logic link_failing;
+  logic tx_quiet;
 
   // receive path to the rest
   logic       rx_error_abort;
@@ -280,6 +282,7 @@ module phobos_ll #(
     .rx_init_set        (rx_init_set),
     .tx_start_retry_sent(tx_start_retry_sent),
     .tx_init_set_sent   (tx_init_set_sent),
+    .tx_quiet           (tx_quiet),
     .cfg_retry_timeout  (cfg_retry_timeout),
     .cfg_retry_limit    (cfg_retry_limit),
     .link_up            (link_up),
@@ -288,6 +291,7 @@ module phobos_ll #(
     .send_init          (send_init),
     .init_seen          (init_seen),
     .send_start_retry   (send_start_retry),
+    .link_failing       (link_failing),
     .event_link_up      (event_link_up),
     .event_link_down    (event_link_down),
     .event_link_failed  (event_link_failed)
@@ -317,11 +321,15 @@ module phobos_ll #(
   logic         request_waiting;
   logic         replay_busy;
   logic         replay_stopping;
+  logic         replay_idle;
+  logic         stamper_quiet;
+  logic         crc_quiet;
   logic         tx_stamper_busy;
   logic         tx_crc_busy;
   logic         retry_busy;
 
   assign tx_busy = tx_stamper_busy | tx_crc_busy | retry_busy;
+  assign tx_quiet = stamper_quiet & replay_idle & crc_quiet;
 
   token_counters u_token_counters (
     .clk              (link_root_clk),
@@ -359,6 +367,7 @@ module phobos_ll #(
     .send_init        (send_init),
     .init_seen        (init_seen),
     .send_start_retry (send_start_retry),
+    .link_failing     (link_failing),
     .good_frp         (rx_good_frp),
     .start_retry      (rx_start_retry),
     .lane_prefix      (lane_prefix),
@@ -373,6 +382,7 @@ module phobos_ll #(
     .replay_stopping  (replay_stopping),
     .replay_request   (replay_request),
     .request_waiting  (request_waiting),
+    .quiet            (stamper_quiet),
     .stamped_data     (stamped_data),
     .stamped_valid    (stamped_valid),
     .stamped_header   (stamped_header),
@@ -409,6 +419,7 @@ module phobos_ll #(
     .replay_tail     (replay_tail),
     .replay_busy     (replay_busy),
     .replay_stopping (replay_stopping),
+    .replay_idle     (replay_idle),
     .ack_advance     (ack_advance),
     .retry_free      (tx_retry_free),
     .busy            (retry_busy)
@@ -430,6 +441,7 @@ module phobos_ll #(
     .replay_tail    (replay_tail),
     .good_frp       (rx_good_frp),
     .phy_tx_data    (phy_tx_data),
+    .quiet          (crc_quiet),
     .busy           (tx_crc_busy)
   );
 

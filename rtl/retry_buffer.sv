@@ -30,6 +30,7 @@ module retry_buffer #(
   output logic [3:0]   replay_tail,
   output logic         replay_busy,
   output logic         replay_stopping,
+  output logic         replay_idle,
   output logic [10:0]  ack_advance,
   output logic [10:0]  retry_free,
   output logic         busy
@@ -310,6 +311,7 @@ module retry_buffer #(
   assign replay_group = |group_lanes_q;
   assign replay_busy = replay_busy_q;
   assign replay_stopping = stop_done;
+  assign replay_idle = ~replay_busy_q & ~(|read_lanes_q) & ~(|group_lanes_q);
   assign ack_advance = advance_q;
   assign retry_free = free_q;
   assign busy = |read_lanes_q;

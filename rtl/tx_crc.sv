@@ -22,6 +22,7 @@ module tx_crc (
   input  logic [9:0]   good_frp,
 
   output logic [511:0] phy_tx_data,
+  output logic         quiet,
   output logic         busy
 );
 
@@ -149,6 +150,7 @@ module tx_crc (
   end
 
   assign phy_tx_data = phy_data_q;
+  assign quiet = ~(|term_valid_q);
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin

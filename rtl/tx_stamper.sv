@@ -6,7 +6,7 @@
 // the output to the retry buffer until the replay is done. Each IRTRY burst fills two groups, and
 // one that serves a request while our own StartRetry is due carries both flags. The rest of a
 // packet that was open at tl_tx when the link was cleared or reset is taken and dropped at the
-// port.
+// port. While the link fails we start nothing and finish what is on its way.
 module tx_stamper #(
   parameter int TAIL_SLOTS = 4
 ) (
@@ -25,6 +25,7 @@ module tx_stamper #(
   input  logic         send_init,
   input  logic         init_seen,
   input  logic         send_start_retry,
+  input  logic         link_failing,
   input  logic [9:0]   good_frp,
   input  logic         start_retry,
 
@@ -41,6 +42,7 @@ module tx_stamper #(
   input  logic         replay_stopping,
   output logic         replay_request,
   output logic         request_waiting,
+  output logic         quiet,
 
   output logic [511:0] stamped_data,
   output logic [3:0]   stamped_valid,
@@ -246,13 +248,14 @@ module tx_stamper #(
   assign boundary = link_up & ~open_q & ~burst_running;
   // A request that comes while our own StartRetry burst runs starts a burst of both kinds in
   // place of its second group, since the far end has its two StartRetry groups by then.
-  assign start_clear_abort = link_up & ~open_q & request_now & ~replay_phase & (~burst_running | ~burst_flag_b_q);
+  assign start_clear_abort = link_up & ~open_q & request_now & ~replay_phase & (~burst_running | ~burst_flag_b_q) &
+                             ~link_failing;
   assign start_start_retry = boundary & ~request_now & start_retry_wanted & ~replay_phase;
   assign irtry_group = burst_running | start_clear_abort | start_start_retry;
   // Both kinds carry the last good FRP as RRP, so one burst can be both.
   assign irtry_flag_a = burst_running ? burst_flag_a_q : start_retry_wanted;
   assign irtry_flag_b = start_clear_abort | (burst_running & burst_flag_b_q);
-  assign hold = burst_running | request_now | start_retry_wanted | replay_phase;
+  assign hold = burst_running | request_now | start_retry_wanted | replay_phase | link_failing;
   assign block_new = hold | ~link_up;
   // RRP goes into the tails at the output, so what reaches the wire is never older than what
   // we note here, and the RRP of the group issued last cycle counts as sent already.
@@ -578,7 +581,9 @@ module tx_stamper #(
   // Outputs
   assign tl_tx_ready = ready_q;
   assign replay_request = replay_request_q;
-  assign request_waiting = request_now;
+  // A failing link stops a replay after its open packet, as a waiting request does.
+  assign request_waiting = request_now | link_failing;
+  assign quiet = ~open_q & ~burst_running & ~replay_request_q & ~(|issued_valid_q) & ~(|stamped_valid_q);
   assign stamped_data = stamped_data_q;
   assign stamped_valid = stamped_valid_q;
   assign stamped_header = stamped_header_q;

@@ -38,6 +38,7 @@ module phobos_link_monitor
   int  rx_clear_bursts = 0;
   int  rx_clear_cycle = -1000;
   int  replayed_packets = 0;
+  int  last_replayed_cycle = -1;
   int  new_packets = 0;
   int  burst_cycles[$];
   int  request_cycles[$];
@@ -86,9 +87,11 @@ module phobos_link_monitor
 
   // a clear may cut the packet on the wire: zero flits, then INIT groups
   localparam int CUT_CYCLES = 8;
+  localparam int FAILURE_GRACE = 12;
   bit         cut_pending = 0;
   int         cut_cycle = 0;
   packet_t    cut_packet = '0;
+  int         cuts = 0;
 
   // running totals over new sequenced packets, never cleared
   longint     new_flits = 0;
@@ -102,6 +105,7 @@ module phobos_link_monitor
   bit         pending_cea_seen = 0;
   bit         pending_measurable = 0;
   bit         pending_header_started = 0;
+  bit         pending_in_abort = 0;
   int         last_corrupt_rx = -1000;
   int         last_run_flit = 0;
   bit         run_waiting = 0;
@@ -209,6 +213,7 @@ module phobos_link_monitor
           end
         end else begin
           replayed_packets++;
+          last_replayed_cycle = now;
           index = log_find(f_frp(last));
           if (index < 0) fail($sformatf("phy_tx: packet with FRP %0d is neither new nor a replay", f_frp(last)));
           else if (log_q[index].seq != f_seq(last) || log_q[index].rtc != f_rtc(last) ||
@@ -295,6 +300,7 @@ module phobos_link_monitor
       if (open_remaining > 0 && lane == 0 && f_cmd(f) == CMD_INIT && good_single(f) && group[511:128] == '0) begin
         if (debug) $display("DBG %0d phy_tx packet of %0d flits cut by INIT", now, open_packet.len);
         open_remaining = 0;
+        cuts++;
       end
       if (open_remaining == 0) begin
         if (f_cmd(f) == CMD_NULL) begin
@@ -353,7 +359,11 @@ module phobos_link_monitor
         end
       end
     end
-    if (cut_pending && init_seen) cut_pending = 0;
+    if (cut_pending && init_seen) begin
+      if (debug) $display("DBG %0d phy_tx packet of %0d flits cut by zeros", now, cut_packet.len);
+      cut_pending = 0;
+      cuts++;
+    end
     else if (cut_pending && now - cut_cycle >= CUT_CYCLES) begin
       cut_pending = 0;
       sent_packet(cut_packet, cut_cycle);
@@ -415,6 +425,7 @@ module phobos_link_monitor
     pending_pointer = pointer;
     pending_cea_seen = 0;
     pending_header_started = 0;
+    pending_in_abort = block_abort;
     pending_measurable = (now - last_corrupt_rx) > 12 && pointer != last_new_frp &&
                          (log_find(pointer) >= 0 || pointer_at_log_start(pointer));
   endfunction
@@ -505,7 +516,10 @@ module phobos_link_monitor
         end
       end
       receive_group(now);
-      if (pending && pending_measurable && !pending_header_started && now - pending_cycle > replay_bound) begin
+      // a request that the block takes in its own error abort may meet the end of its retry attempts, and then the
+      // INIT groups of the link failure come in place of the replay
+      if (pending && pending_measurable && !pending_header_started &&
+          now - pending_cycle > replay_bound + (pending_in_abort ? FAILURE_GRACE : 0)) begin
         fail($sformatf("replay latency: no replayed flit within %0d cycles of the request at cycle %0d (pointer %0d)",
                        replay_bound, pending_cycle, pending_pointer));
         pending = 0;

@@ -2384,6 +2384,8 @@ module phobos_ll_tb;
     attempt_count_episodes();
     drain();
 
+    failure_packets_phase();
+    drain();
     late_clear_abort_phase();
     starved_phase();
     repeat_after_clear_abort();
@@ -2393,6 +2395,104 @@ module phobos_ll_tb;
     traffic(1, 30, 4);
     link_cycles(300);
     drain();
+  endtask
+
+  // Link failures while long packets go out at 1 to 3 flits a cycle. The far end is up and framing until the INIT
+  // groups come, so every packet on the wire before them must be whole and the far end must count no error. The
+  // first INIT group may come later than RETRY_TIMEOUT + 4 cycles after the last burst by the packets on their way.
+  // In every second episode the far end also finds an error, and its first StartRetry burst is lost, so that the
+  // block replays a long stretch to it while its own attempts run out.
+  localparam int FAILURE_EPISODES = 16;
+  localparam int FAILURE_EXTRA_BOUND = 12;
+
+  task automatic failure_packets_phase();
+    int timeout;
+    int limit;
+    int cuts_before;
+    int errors_before;
+    int downs_before;
+    int bursts_before;
+    int start;
+    int extra;
+    int max_extra;
+    int late;
+    int replaying;
+    bit replay_episode;
+    max_extra = 0;
+    late = 0;
+    replaying = 0;
+    partner.gen_enable = 0;
+    for (int episode = 0; episode < FAILURE_EPISODES; episode++) begin
+      timeout = 64 + (episode * 7) % 27;
+      limit = 1 + episode % 2;
+      set_ctrl(timeout, limit);
+      partner.retry_timeout = TIMER_MIN;
+      partner.retry_limit = 7;
+      hclk_cycles(IRQ_WAIT_HCLK);
+      wait_quiet();
+
+      // credits must last through the error abort, whose TRETs the block drops
+      agent.gen_min_len = episode % 4 == 3 ? 5 : 9;
+      agent.gen_max_len = 9;
+      agent.gen_gap_pct = 100;
+      agent.gen_gap_min = 2 * limit + 1;
+      agent.gen_gap_cycles = 3 * limit + 2;
+      agent.gen_left = -1;
+      agent.gen_enable = 1;
+      link_cycles(20 + episode);
+
+      cuts_before = monitor.cuts;
+      errors_before = partner.rx_error_count;
+      downs_before = partner.link_down_count;
+      bursts_before = monitor.burst_cycles.size();
+      up_channel.erase_mask = 1 << K_SR;
+      up_channel.erase_count = -1;
+      hit_block_receiver();
+      start = int'(cycle);
+      replay_episode = episode % 2 == 1;
+      if (replay_episode) begin
+        link_cycles(timeout * limit - TIMER_MIN - 16 + 3 * ((episode / 2) % 6));
+        down_channel.erase_mask = 1 << K_SR;
+        down_channel.erase_count = 2 * TAIL_SLOTS;
+        hit_partner_receiver();
+      end
+      while (partner.link_down_count == downs_before) begin
+        @(posedge link_clk);
+        if (int'(cycle) - start > timeout * limit + 400) fail($sformatf("failure %0d: no link failure", episode));
+      end
+      up_channel.erase_count = 0;
+      down_channel.erase_count = 0;
+      agent.gen_enable = 0;
+
+      if (monitor.burst_cycles.size() - bursts_before != limit)
+        fail($sformatf("failure %0d: %0d StartRetry bursts, expected %0d", episode,
+                       monitor.burst_cycles.size() - bursts_before, limit));
+      extra = monitor.down_start_cycle - monitor.burst_cycles[monitor.burst_cycles.size() - 1] - timeout;
+      if (extra > max_extra) max_extra = extra;
+      if (extra > 4) late++;
+      if (extra < 2 || extra > FAILURE_EXTRA_BOUND)
+        fail($sformatf("failure %0d: first INIT group RETRY_TIMEOUT + %0d cycles after the last burst, expected + 2 to %0d",
+                       episode, extra, FAILURE_EXTRA_BOUND));
+      if (monitor.cuts != cuts_before)
+        fail($sformatf("failure %0d (RETRY_TIMEOUT %0d, RETRY_LIMIT %0d): a packet cut on the wire before the INIT groups",
+                       episode, timeout, limit));
+      if (replay_episode && monitor.down_start_cycle - monitor.last_replayed_cycle <= 8) replaying++;
+      if (partner.rx_error_count != errors_before + int'(replay_episode))
+        fail($sformatf("failure %0d: the far end counted %0d receive errors before the INIT groups, expected %0d (last: %s)",
+                       episode, partner.rx_error_count - errors_before, int'(replay_episode), partner.last_error));
+      wait_link_up();
+      link_cycles(40);
+    end
+    $display("INFO link failures with packets on their way: %0d of %0d (%0d in a replay), first INIT group up to RETRY_TIMEOUT + %0d",
+             late, FAILURE_EPISODES, replaying, max_extra);
+    if (late == 0) fail("link failures: no failure came with a packet on its way");
+    if (replaying == 0) fail("link failures: no failure came with a replay on its way");
+    agent.gen_min_len = 1;
+    agent.gen_gap_pct = 30;
+    agent.gen_gap_min = 1;
+    agent.gen_gap_cycles = 4;
+    set_ctrl(32'h400, 7);
+    hclk_cycles(IRQ_WAIT_HCLK);
   endtask
 
   task automatic late_clear_abort_phase();
@@ -2952,6 +3052,7 @@ module phobos_ll_tb;
       "late_clear_abort": late_clear_abort_phase();
       "starved":          starved_phase();
       "withdrawn_repeat": repeat_after_clear_abort();
+      "failure_packets":  failure_packets_phase();
       default: fail($sformatf("unknown phase %s", phase));
     endcase
     drain();

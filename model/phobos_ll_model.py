@@ -209,15 +209,15 @@ class RetryEntry:
 class LinkEnd:
     """One Phobos-LL block, stepped one flit group per link_clk cycle.
 
-    The options after retry_limit break one receive rule each (a guard of 0 cycles, no run gap,
-    no SEQ, FRP or input-buffer check, no cancel of an INIT with FLAG_A = 1 by a later one with
-    FLAG_A = 0, every single good IRTRY or INIT flit acting in error abort), so that the tests can
-    show that they catch the fault.
+    The options after retry_limit break one rule each (a guard of 0 cycles, no run gap, no SEQ,
+    FRP or input-buffer check, no cancel of an INIT with FLAG_A = 1 by a later one with FLAG_A = 0,
+    every single good IRTRY or INIT flit acting in error abort, a retry-limit clear that cuts the
+    packet on the wire), so that the tests can show that they catch the fault.
     """
 
     def __init__(self, name="end", tail_slots=4, retry_timeout=64, retry_limit=7,
                  init_guard_cycles=INIT_GUARD, run_gap_cycles=RUN_GAP, check_seq=True, check_frp=True,
-                 check_overflow=True, cancel_init=True, single_flit_abort=False):
+                 check_overflow=True, cancel_init=True, single_flit_abort=False, finish_on_failure=True):
         self.name = name
         self.tail_slots = tail_slots
         self.retry_timeout = max(retry_timeout, 64)
@@ -229,6 +229,7 @@ class LinkEnd:
         self.check_overflow = check_overflow
         self.cancel_init = cancel_init
         self.single_flit_abort = single_flit_abort
+        self.finish_on_failure = finish_on_failure
         self.tl_tx = deque()
         self.tl_rx = []
         self.tl_rx_ready = lambda: True
@@ -276,6 +277,7 @@ class LinkEnd:
         self.attempts = 0
         self.errors = 0
         self.replays = 0
+        self.failing = False
 
     def _link_clear(self, init_seen, reason):
         was_up = self.up
@@ -335,6 +337,8 @@ class LinkEnd:
             if flag:
                 self.init_set_sent = True
             return init(flag) + [0, 0, 0]
+        if self.failing:
+            return self._drain()
 
         # Bursts start at a group boundary. The own StartRetry burst rides on a ClearErrorAbort
         # burst that starts while it is due, and otherwise waits for the end of a replay.
@@ -385,6 +389,15 @@ class LinkEnd:
             group.append(0)
         return group
 
+    # After the retry limit only a started burst or the rest of an open packet goes out.
+    def _drain(self):
+        if self.burst is not None:
+            return self._burst_group()
+        group = []
+        while self.wire_open and len(group) < LANES:
+            group.append(self.wire_open.popleft())
+        return group + [0] * (LANES - len(group))
+
     # Each group of a burst holds TAIL_SLOTS IRTRY flits and NULL flits in the rest.
     def _burst_group(self):
         left, start_retry, clear_error_abort = self.burst
@@ -394,6 +407,8 @@ class LinkEnd:
         self.burst[0] = left - 1
         if left == 1:
             self.burst = None
+            if self.failing:
+                return group
             if start_retry:
                 self.timer = self.retry_timeout
             if clear_error_abort:
@@ -433,6 +448,8 @@ class LinkEnd:
     # Far-end replay request. A ClearErrorAbort burst under way is finished, and the replay then
     # starts from the new pointer.
     def _start_retry(self, pointer):
+        if self.failing:
+            return
         self._release(pointer)
         if not (self.burst and self.burst[2]):
             self.clear_burst_due = True
@@ -654,11 +671,17 @@ class LinkEnd:
             if self.timer <= 0:
                 self.timer = None
                 if self.attempts >= self.retry_limit:
-                    self.events.append((self.cycle, "link failed"))
-                    self._link_clear(False, "retry limit")
+                    self.failing = True
                 else:
                     self.attempts += 1
                     self.start_retry_request = True
+
+        # The retry-limit clear waits for the packet or burst on the wire, because the far end
+        # would take a cut packet as a CRC error and count it.
+        on_wire = self.burst is not None or bool(self.wire_open)
+        if self.failing and not (on_wire and self.finish_on_failure):
+            self.events.append((self.cycle, "link failed"))
+            self._link_clear(False, "retry limit")
 
     def step(self, group_in, phy_trained=True):
         """One link_clk cycle: returns the group sent."""

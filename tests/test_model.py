@@ -1,5 +1,6 @@
 """Tests of the Phobos-LL reference model."""
 
+import functools
 import pathlib
 import random
 import sys
@@ -383,6 +384,135 @@ def test_link_reset_drops_the_rest_of_an_open_packet():
     assert link.b.errors == errors
 
 
+# retry limit
+def frame(groups):
+    """Packets framed from a stream of groups that starts at a packet boundary, and the open rest."""
+    packets, open_flits = [], []
+    for group in groups:
+        for flit in group:
+            if not open_flits and not flit:
+                continue
+            open_flits.append(flit)
+            if len(open_flits) == max(1, m.field(open_flits[0], m.LNG_LSB, m.LEN_BITS)):
+                packets.append(open_flits)
+                open_flits = []
+    return packets, open_flits
+
+
+def crc_good(packet):
+    return m.packet_crc(packet) == m.field(packet[-1], m.CRC_LSB, m.CRC_BITS)
+
+
+def drop_irtry(group):
+    for lane, flit in enumerate(group):
+        if m.good_single(flit, m.CMD_IRTRY):
+            group[lane] = 0
+
+
+# b answers every StartRetry burst of a, but its IRTRY flits are lost on the wire, so a leaves
+# error abort only through the retry limit. a saves credits by pacing its packets and fills its
+# queue in the last cycles, so a long packet is open when the last timer expires.
+def run_to_retry_limit(retry_limit, retry_timeout, tail_slots, lengths, seed):
+    link = up_link(seed=seed, retry_limit=retry_limit, retry_timeout=retry_timeout, tail_slots=tail_slots)
+    a, b = link.a, link.b
+    rng = random.Random(seed)
+    stream = iter(payloads(400, seed, lengths=lengths))
+    sent = []
+    for _ in range(30 + rng.randrange(8)):
+        if len(a.tl_tx) < 2:
+            a.offer(next(stream))
+        link.step()
+        sent.append(list(link.wire_ab[-1]))
+    link.wire_ba[-1][0] ^= 1 << 100
+
+    gap = -(-max(lengths) * retry_limit * (retry_timeout + 4) // 180)
+    open_at_expiry = None
+    while a.up:
+        last_attempt = a.abort and a.attempts >= retry_limit and a.timer is not None
+        if not a.tl_tx and (link.cycle % gap == 0 or (last_attempt and a.timer <= 4)):
+            a.offer(next(stream))
+        expiring = last_attempt and a.timer == 1
+        link.step()
+        sent.append(list(link.wire_ab[-1]))
+        drop_irtry(link.wire_ba[-1])
+        if expiring:
+            open_at_expiry = bool(frame(sent)[1])
+        assert link.cycle < 2000
+    return link, sent, open_at_expiry
+
+
+@pytest.mark.parametrize("seed", [1, 2, 3])
+@pytest.mark.parametrize("lengths", [[9], [5, 9]], ids=["9", "5_9"])
+@pytest.mark.parametrize("tail_slots", [4, 2])
+@pytest.mark.parametrize("retry_limit, retry_timeout", [(1, 64), (2, 77), (2, 90)])
+def test_retry_limit_finishes_the_open_packet(retry_limit, retry_timeout, tail_slots, lengths, seed):
+    link, sent, open_at_expiry = run_to_retry_limit(retry_limit, retry_timeout, tail_slots, lengths, seed)
+    a, b = link.a, link.b
+    assert open_at_expiry
+    assert [event for _, event in a.events].count("clear retry limit") == 1
+    remaining = list(a.tl_tx)
+
+    # every packet up to the first INIT group is whole, with a good CRC
+    link.step()
+    assert m.group_kinds(link.wire_ab[-1]) == {"init"}
+    packets, open_flits = frame(sent)
+    assert not open_flits
+    assert all(m.length_ok(packet[0]) and crc_good(packet) for packet in packets)
+
+    # b takes the INIT groups as a far-end INIT, never as an error
+    assert link.run_until(lambda: not b.up, 20)
+    assert "error abort" not in [event for _, event in b.events]
+    assert b.events[-2:] == [(b.cycle - 1, "clear far-end INIT"), (b.cycle - 1, "link down")]
+
+    # the link comes up again and carries the packets still queued at a
+    assert link.run_until(lambda: a.up and b.up, 800)
+    assert link.run_until(link.idle, 3000)
+    assert received(b)[len(received(b)) - len(remaining):] == remaining
+    assert "error abort" not in [event for _, event in b.events]
+
+
+def end_in_last_attempt(cycles_left):
+    end = m.LinkEnd("solo", retry_limit=1, **BROKEN)
+    end.up = True
+    end.credits = m.INPUT_BUFFER_FLITS
+    end.offer(m.transaction(20, 2, 7))
+    end.step(IDLE_GROUP)
+    end.step(BAD_GROUP)
+    while end.timer is None or end.timer > cycles_left:
+        end.step(IDLE_GROUP)
+    return end
+
+
+def test_retry_limit_finishes_a_started_burst():
+    end = end_in_last_attempt(3)
+
+    # the far-end request completes, and its ClearErrorAbort burst starts in the expiry cycle
+    end.step(burst_group(True, False))
+    end.step(burst_group(True, False))
+    first = end.step(IDLE_GROUP)
+    assert end.up and end.timer is None
+    second = end.step(IDLE_GROUP)
+    assert first == second == burst_group(False, True, rrp=end.rx_frp)
+    assert not end.up
+    assert end.events[-3:-1] == [(end.cycle - 1, "link failed"), (end.cycle - 1, "clear retry limit")]
+    assert end.step(IDLE_GROUP) == m.init(0) + [0, 0, 0]
+
+
+def test_retry_limit_finishes_the_packet_and_serves_no_request():
+    end = end_in_last_attempt(1)
+    packet = m.transaction(21, 9, 8)
+    end.offer(packet)
+
+    # a far-end StartRetry burst completes while the rest of the packet goes out
+    replays = [event for _, event in end.events if event.startswith("replay")]
+    sent = [end.step(burst_group(True, False)), end.step(burst_group(True, False)), end.step(IDLE_GROUP)]
+    assert not end.up and [event for _, event in end.events if event.startswith("replay")] == replays
+    packets, open_flits = frame(sent)
+    assert not open_flits and len(packets) == 1
+    assert packets[0][:-1] == packet[:-1] and crc_good(packets[0])
+    assert end.step(IDLE_GROUP) == m.init(0) + [0, 0, 0]
+
+
 # review cases
 def test_c1_corrupted_header_in_full_input_buffer():
     link = up_link()
@@ -536,7 +666,7 @@ def test_c5_lone_packet_is_delivered_when_traffic_stops(lane):
     assert cycle <= link.delay + 2
 
 
-# Each broken receive rule must make at least one of its key tests fail.
+# Each broken rule must make at least one of its key tests fail.
 BREAKAGES = [
     ({"check_frp": False}, [test_c2_repeated_start_retry_delivers_once]),
     ({"check_seq": False}, [test_packet_with_wrong_seq_is_refused]),
@@ -547,6 +677,10 @@ BREAKAGES = [
     ({"single_flit_abort": True}, [test_payload_clear_error_abort_has_no_effect, test_payload_init_has_no_effect,
                                    test_payload_start_retry_has_no_effect, test_complete_bursts_act_in_error_abort,
                                    test_init_groups_act_in_error_abort_as_a_pair, test_combined_burst_serves_both]),
+    ({"finish_on_failure": False}, [test_retry_limit_finishes_a_started_burst,
+                                    test_retry_limit_finishes_the_packet_and_serves_no_request,
+                                    functools.partial(test_retry_limit_finishes_the_open_packet, 1, 64, 4, [9], 1),
+                                    functools.partial(test_retry_limit_finishes_the_open_packet, 2, 90, 2, [5, 9], 3)]),
 ]
 
 

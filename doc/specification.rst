@@ -143,7 +143,7 @@ cycle n.
    * - StartRetry at phy_rx_data to the first replayed flit at phy_tx_data
      - 12 cycles
      - rx_start_retry and the first ClearErrorAbort group at 3, request at the retry buffer and the second group at 4, bank read at 5, replay rotator at 6, CRC at 7 and 8, at phy_tx_data in cycle 9; a request that acts at a burst's second group counts from its first group, one cycle more
-     - 9, and 11 with an open packet
+     - 9, 11 with an open packet, and 12 when the request also acts at a burst's second group
    * - transaction input to phy_tx_data
      - none
      - input register, check register with the length prefix, credit check and split, SEQ and FRP, retry write and CRC terms, at phy_tx_data 6 cycles after the group is taken
@@ -154,9 +154,11 @@ is at tl_rx while the block's last INIT group is still on its way to the PHY.
 A packet whose tail arrives in the group right after the INIT that brings the
 link up therefore takes 10 cycles, the bound, and one a group later takes 9.
 A replay request that arrives while a 9-flit transaction packet is open at
-tl_tx waits for the packet to finish, which adds up to two cycles, so the
-worst replay latency is 11 of the 12 allowed. The testbench asserts both
-bounds in every run and prints the worst of each (runs/bench_first_pass.rst).
+tl_tx waits for the packet to finish, which adds up to two cycles. A request
+that acts at a burst's second group is counted from the first group, one
+cycle more, so the worst replay latency is 12, the bound itself. The
+testbench asserts both bounds in every run and prints the worst of each
+(runs/bench_first_pass.rst).
 
 One-cycle loops
 ---------------

@@ -470,10 +470,16 @@ waits for the end of a packet open at tl_tx. A ClearErrorAbort burst stops
 the repeat only if its second group is at phy_rx_data at least 10 cycles
 before the repeat would start, and a repeat that has not started when error
 abort ends is not sent. After RETRY_LIMIT bursts without a ClearErrorAbort
-burst, the block reports LINK_FAILED and clears the link one RETRY_TIMEOUT
-after the last burst, with its first INIT group at phy_tx_data
-RETRY_TIMEOUT + 4 cycles after the first flit of that burst. Link
-initialization then starts again.
+burst, the attempts run out one RETRY_TIMEOUT after the last burst. The far
+end is still up and framing what it receives, so the block then starts no
+packet, burst or replay, and serves no StartRetry request, but finishes what
+is on its way to phy_tx_data: the rest of a packet, the second group of a
+burst, and a running replay up to the end of its open packet. It then
+reports LINK_FAILED and clears the link, so the far end receives whole
+packets up to the INIT groups. The first INIT group is at phy_tx_data
+RETRY_TIMEOUT + 4 cycles after the first flit of the last burst when nothing
+is on its way, and at most 8 cycles later otherwise. Link initialization then
+starts again.
 
 The far end must answer before the repeat, so RETRY_TIMEOUT must be at least
 the link's round trip plus 18 cycles. The round trip counts the cycles from

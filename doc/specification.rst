@@ -122,6 +122,19 @@ burst starts (start_start_retry) only at a packet boundary outside a replay.
 link_control withdraws its request (retry_request_q) when error abort ends,
 so a repeat that the stamper has not started is not sent.
 
+When the attempts run out, link_control does not clear the link at once,
+since the far end would take a packet cut by the clear as a CRC error. It
+raises link_failing (fail_pending_q), which holds the stamper as a waiting
+request does: no new header, idle packet, burst or replay starts, and the
+retry buffer stops a running replay after its open packet. The clear comes
+in the first cycle in which tx_quiet shows nothing left on its way, that is,
+no packet open at the issue stage, no burst or replay start pending, no
+valid flit in the issue, stamped or CRC term registers, and the replay path
+empty. A 9-flit packet whose header is issued in the expiry cycle needs 6
+more cycles to reach the PHY, and a replay stopped after its open packet
+about as many. The testbench's failure_packets phase saw at most 6 cycles,
+within the 8 that the interface allows.
+
 Pipeline and latency
 --------------------
 

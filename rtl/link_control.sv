@@ -64,21 +64,6 @@ module link_control (
   assign attempts_exhausted = attempts_q >= attempt_limit;
   assign retry_failed = up_q & timer_expired & rx_error_abort & attempts_exhausted;
 
-  // Link failure
-  // The far end is still up and framing what we send, so a packet cut by the clear would
-  // reach it as a CRC error. Once the attempts have run out we start nothing new and clear
-  // in the first cycle with nothing left on its way to the PHY.
-  assign failing = retry_failed | fail_pending_q;
-  assign link_failed = failing & tx_quiet;
-
-  always_ff @(posedge clk) begin
-    if (rst | go_down) begin
-      fail_pending_q <= 1'b0;
-    end else if (retry_failed) begin
-      fail_pending_q <= 1'b1;
-    end
-  end
-
   // INIT guard
   // INIT flits from before a reset or a clear of our own may still be on the wire, and
   // right after link-up the far end may still be sending INIT with FLAG_A = 1, so for
@@ -112,6 +97,21 @@ module link_control (
   assign go_up = ~up_q & phy_trained & init_seen_q & init_set_received_q & init_set_sent_q;
   assign own_clear = up_q & (~phy_trained | link_failed);
   assign go_down = up_q & (~phy_trained | rx_init_clear | late_init_set | link_failed);
+
+  // Link failure
+  // The far end is still up and framing what we send, so a packet cut by the clear would
+  // reach it as a CRC error. Once the attempts have run out we start nothing new and clear
+  // in the first cycle with nothing left on its way to the PHY.
+  assign failing = retry_failed | fail_pending_q;
+  assign link_failed = failing & tx_quiet;
+
+  always_ff @(posedge clk) begin
+    if (rst | go_down) begin
+      fail_pending_q <= 1'b0;
+    end else if (retry_failed) begin
+      fail_pending_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst | own_clear | up_missed | go_up) begin

@@ -2376,6 +2376,7 @@ module phobos_ll_tb;
       link_cycles(60);
     end
     drain();
+    lone_start_retry_phase();
     expect_no_loss("retry corner");
     expect_requests_served("retry corner");
 
@@ -2493,6 +2494,28 @@ module phobos_ll_tb;
     agent.gen_gap_cycles = 4;
     set_ctrl(32'h400, 7);
     hclk_cycles(IRQ_WAIT_HCLK);
+  endtask
+
+  // Outside error abort a good StartRetry flit at a packet start acts at once, in whichever lane it comes. With the
+  // far end idle, each request gives one ClearErrorAbort burst and an empty replay.
+  task automatic lone_start_retry_phase();
+    logic [511:0] group;
+    int bursts_before;
+    stop_traffic();
+    drain();
+    for (int round = 0; round < 2; round++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        wait_quiet();
+        bursts_before = monitor.cea_bursts;
+        group = '0;
+        group[lane*128 +: 128] = link_flit(CMD_IRTRY, 1'b1, 1'b0, partner.rrp_out(), '0, '0, '0);
+        partner.script.push_back(group);
+        link_cycles(40);
+        if (monitor.cea_bursts != bursts_before + 1)
+          fail($sformatf("lone StartRetry flit in lane %0d: %0d ClearErrorAbort bursts, expected 1", lane,
+                         monitor.cea_bursts - bursts_before));
+      end
+    end
   endtask
 
   task automatic late_clear_abort_phase();
@@ -3053,6 +3076,7 @@ module phobos_ll_tb;
       "starved":          starved_phase();
       "withdrawn_repeat": repeat_after_clear_abort();
       "failure_packets":  failure_packets_phase();
+      "lone_start_retry": lone_start_retry_phase();
       default: fail($sformatf("unknown phase %s", phase));
     endcase
     drain();

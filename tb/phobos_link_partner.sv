@@ -78,6 +78,7 @@ module phobos_link_partner
   int          retry_timer = 0;
   int          retry_bursts = 0;
   bit          timer_running = 0;
+  bit          failing = 0;
 
   // transmit side
   int          credits = 0;
@@ -135,6 +136,7 @@ module phobos_link_partner
     tokens_owed = 0;
     timer_running = 0;
     retry_bursts = 0;
+    failing = 0;
     credits = 0;
     retry_queue.delete();
     retry_used = 0;
@@ -217,6 +219,7 @@ module phobos_link_partner
   endfunction
 
   function automatic void serve_request(logic [9:0] pointer);
+    if (failing) return;
     if (debug) $display("DBG %0d partner serves a request from pointer %0d", cycle, pointer);
     free_retry(pointer, "StartRetry");
     requests_served++;
@@ -455,7 +458,7 @@ module phobos_link_partner
     if (script.size() != 0) return script.pop_front();
 
     // a burst starts at a group boundary and takes two whole groups
-    if (burst_left == 0 && !current_active && (start_retry_due || clear_abort_due)) begin
+    if (burst_left == 0 && !current_active && !failing && (start_retry_due || clear_abort_due)) begin
       burst_flag_b = clear_abort_due;
       burst_flag_a = start_retry_due && (combine_bursts || !clear_abort_due);
       if (burst_flag_a) start_retry_due = 0;
@@ -466,12 +469,12 @@ module phobos_link_partner
       group = burst_group(burst_flag_a, burst_flag_b, last_frp);
       rrp_sent = last_frp;
       burst_left--;
-      if (burst_left == 0 && burst_flag_a) begin
+      if (burst_left == 0 && burst_flag_a && !failing) begin
         sr_bursts_sent++;
         timer_running = 1;
         retry_timer = timeout_cycles();
       end
-      if (burst_left == 0 && burst_flag_b) begin
+      if (burst_left == 0 && burst_flag_b && !failing) begin
         replay_active = 1;
         replay_next = retry_base;
       end
@@ -494,7 +497,7 @@ module phobos_link_partner
         end
         continue;
       end
-      if (tails >= TAIL_SLOTS || start_retry_due || clear_abort_due) break;
+      if (tails >= TAIL_SLOTS || start_retry_due || clear_abort_due || failing) break;
       if (replay_active) begin
         if (replay_next < retry_base) replay_next = retry_base;
         index = replay_next - retry_base;
@@ -522,7 +525,7 @@ module phobos_link_partner
       end
       break;
     end
-    if (!transaction_sent && lane < 4 && tails < TAIL_SLOTS && !replay_active && !clear_abort_due) begin
+    if (!transaction_sent && lane < 4 && tails < TAIL_SLOTS && !replay_active && !clear_abort_due && !failing) begin
       if (tokens_owed > 0 && retry_used < RETRY_PLACES) begin
         p = single(link_flit(CMD_TRET, 1'b0, 1'b0, '0, '0, '0, '0));
         p.flits[0][127:64] = '0;
@@ -543,8 +546,7 @@ module phobos_link_partner
     if (retry_timer > 0) return;
     timer_running = 0;
     if (retry_bursts >= limit_bursts()) begin
-      link_failed_count++;
-      clear_link(DOWN_FIRST, 1);
+      failing = 1;
     end else begin
       retry_bursts++;
       start_retry_due = 1;
@@ -566,6 +568,11 @@ module phobos_link_partner
       if (state == UP) begin
         drain();
         run_timer();
+        // a link failure waits for the packet or burst on its way
+        if (failing && !current_active && burst_left == 0) begin
+          link_failed_count++;
+          clear_link(DOWN_FIRST, 1);
+        end
       end
       if (gap_left > 0) gap_left--;
       generate_packets();

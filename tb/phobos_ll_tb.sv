@@ -2386,6 +2386,7 @@ module phobos_ll_tb;
     drain();
 
     failure_packets_phase();
+    far_end_failure_phase();
     drain();
     late_clear_abort_phase();
     starved_phase();
@@ -2516,6 +2517,55 @@ module phobos_ll_tb;
                          monitor.cea_bursts - bursts_before));
       end
     end
+  endtask
+
+  // The far end's own link failure while its long packets go out: its StartRetry bursts never reach the block. The
+  // block must see whole packets up to the far end's INIT groups, so RX_ERROR stays clear.
+  task automatic far_end_failure_phase();
+    logic [31:0] status;
+    int failed_before;
+    int start;
+    stop_traffic();
+    drain();
+    for (int episode = 0; episode < 6; episode++) begin
+      partner.retry_timeout = TIMER_MIN + 5 * episode;
+      partner.retry_limit = 1 + episode % 2;
+      wait_quiet();
+      hclk_cycles(IRQ_WAIT_HCLK);
+      reg_read(A_IRQ_STATUS, status);
+      clear_irq(status);
+      partner.gen_min_len = 9;
+      partner.gen_max_len = 9;
+      partner.gen_gap_pct = 100;
+      partner.gen_gap_min = 3;
+      partner.gen_gap_cycles = 6;
+      partner.gen_left = -1;
+      partner.gen_enable = 1;
+      link_cycles(20 + episode);
+      failed_before = partner.link_failed_count;
+      down_channel.erase_mask = 1 << K_SR;
+      down_channel.erase_count = -1;
+      hit_partner_receiver();
+      start = int'(cycle);
+      while (partner.link_failed_count == failed_before) begin
+        @(posedge link_clk);
+        if (int'(cycle) - start > 2000) fail($sformatf("far-end failure %0d: the far end did not fail", episode));
+      end
+      down_channel.erase_count = 0;
+      partner.gen_enable = 0;
+      wait_link_up();
+      hclk_cycles(IRQ_WAIT_HCLK);
+      reg_read(A_IRQ_STATUS, status);
+      if (status[IRQ_RX_ERROR])
+        fail($sformatf("far-end failure %0d: the block counted a receive error before the far end's INIT groups", episode));
+      clear_irq(status);
+    end
+    partner.retry_timeout = 1024;
+    partner.retry_limit = 7;
+    partner.gen_min_len = 1;
+    partner.gen_gap_pct = 30;
+    partner.gen_gap_min = 1;
+    partner.gen_gap_cycles = 4;
   endtask
 
   task automatic late_clear_abort_phase();
@@ -3077,6 +3127,7 @@ module phobos_ll_tb;
       "withdrawn_repeat": repeat_after_clear_abort();
       "failure_packets":  failure_packets_phase();
       "lone_start_retry": lone_start_retry_phase();
+      "far_end_failure":  far_end_failure_phase();
       default: fail($sformatf("unknown phase %s", phase));
     endcase
     drain();

@@ -161,13 +161,25 @@ SRAM views is an estimate.
      - 0 router markers; deck clean
      - 64,231 standard cells placed
      - 9,365 of standard cells
+   * - `tenth route, link-failure mend <tenth_route.rst>`_
+     - 518dff6 (bench ab0bcf1)
+     - one make final from a clean clone, the hand-off set and project checks by their targets, then sign-off with --record (SIGNOFF PASS, 28 groups)
+     - +4.4 (sign-off)
+     - 0
+     - +6.4 (func), +4.5 (shift)
+     - 0
+     - 0 router markers; deck clean
+     - 64,104 standard cells placed
+     - 9,363 of standard cells
 
 RTL freeze
 ----------
 
 The RTL was frozen at commit d5f3ea3 from the third route to the eighth.
 The link-layer mends of 95cb4b7 and 9bf4753 changed it, each with a bench
-phase that fails on d5f3ea3, and the ninth route is their layout. An RTL
+phase that fails on d5f3ea3, and the ninth route is their layout. The
+link-failure mend of bc1a956 and 518dff6, with a bench phase that fails on
+9bf4753, is the tenth route's. An RTL
 change needs a reason from a report, a review finding or a failing test,
 written in its commit.
 
@@ -189,6 +201,7 @@ signs it off with SIGNOFF PASS, the record of the seventh route included,
 and every project check passes on that build: signoff/pending holds no row.
 Sign-off then ran with --record on the same build (runs/signoff.csv).
 
-The ninth route, of 9bf4753, signs off with SIGNOFF PASS and --record
-(runs/signoff.csv), and is not a release: its build ran make final once and
+The ninth route, of 9bf4753, signed off with SIGNOFF PASS and --record, and
+the tenth route, of 518dff6, signs off the same way (runs/signoff.csv now
+holds its figures). Neither is a release: each build ran make final once and
 then each later step by its target, not one make signoff with --release.

@@ -220,7 +220,10 @@ changed in the RTL and the bench). 16 of 16 failures there came with a
 packet or a replay on its way, 8 of them with a replay, and the first INIT
 group came at most RETRY_TIMEOUT + 10 cycles after the last burst, that is
 6 cycles later than with nothing on its way. The whole bench also passes
-at TAIL_SLOTS 2 in that copy.
+at TAIL_SLOTS 2 in that copy. With the channel delay changed from 2 to 1
+and to 3 cycles each way (two more copies), the whole retry_corner run
+(seed 12) passes, with packets or replays on their way in 16 of 16
+failures. A direct connection (delay 0) was not run.
 
 The monitor allows a request that the block takes in its own error abort to
 meet the link failure's INIT groups in place of a replay, within 12 cycles

@@ -44,6 +44,7 @@ module link_control (
   logic        fail_pending_q;
   logic        timer_running_q;
   logic [15:0] timer_q;
+  logic        timer_one_q;
   logic [3:0]  attempts_q;
   logic        event_up_q;
   logic        event_down_q;
@@ -60,7 +61,8 @@ module link_control (
 
   assign timer_load = (cfg_retry_timeout < MIN_RETRY_TIMEOUT) ? MIN_RETRY_TIMEOUT : cfg_retry_timeout;
   assign attempt_limit = (cfg_retry_limit == 4'd0) ? 4'd1 : cfg_retry_limit;
-  assign timer_expired = timer_running_q & (timer_q == 16'd1);
+  // timer_one_q is timer_q == 1, kept in a flop so that the hold it starts reaches the transmitter early.
+  assign timer_expired = timer_running_q & timer_one_q;
   assign attempts_exhausted = attempts_q >= attempt_limit;
   assign retry_failed = up_q & timer_expired & rx_error_abort & attempts_exhausted;
 
@@ -100,8 +102,8 @@ module link_control (
 
   // Link failure
   // The far end is still up and framing what we send, so a packet cut by the clear would
-  // reach it as a CRC error. Once the attempts have run out we start nothing new and clear
-  // in the first cycle with nothing left on its way to the PHY.
+  // reach it as a CRC error. From the cycle in which the attempts run out we start nothing
+  // new, and we clear in the first cycle with nothing left on its way to the PHY.
   assign failing = retry_failed | fail_pending_q;
   assign link_failed = failing & tx_quiet;
 
@@ -186,6 +188,7 @@ module link_control (
       retry_request_q <= 1'b0;
       timer_running_q <= 1'b0;
       timer_q <= 16'd0;
+      timer_one_q <= 1'b0;
       attempts_q <= 4'd0;
     end else begin
       if (rx_error) begin
@@ -201,8 +204,10 @@ module link_control (
         attempts_q <= attempts_q + 4'd1;
         timer_running_q <= 1'b1;
         timer_q <= timer_load;
+        timer_one_q <= 1'b0;
       end else if (timer_running_q) begin
         timer_q <= timer_q - 16'd1;
+        timer_one_q <= timer_q == 16'd2;
         if (timer_expired) begin
           timer_running_q <= 1'b0;
           retry_request_q <= ~attempts_exhausted;
@@ -217,7 +222,7 @@ module link_control (
   assign send_init = send_init_q;
   assign init_seen = init_seen_q;
   assign send_start_retry = retry_request_q;
-  assign link_failing = fail_pending_q;
+  assign link_failing = failing;
   assign event_link_up = event_up_q;
   assign event_link_down = event_down_q;
   assign event_link_failed = event_failed_q;

@@ -212,12 +212,14 @@ class LinkEnd:
     The options after retry_limit break one rule each (a guard of 0 cycles, no run gap, no SEQ,
     FRP or input-buffer check, no cancel of an INIT with FLAG_A = 1 by a later one with FLAG_A = 0,
     every single good IRTRY or INIT flit acting in error abort, a retry-limit clear that cuts the
-    packet on the wire), so that the tests can show that they catch the fault.
+    packet on the wire, a replay request counted when it is taken rather than when its
+    ClearErrorAbort burst starts), so that the tests can show that they catch the fault.
     """
 
     def __init__(self, name="end", tail_slots=4, retry_timeout=64, retry_limit=7,
                  init_guard_cycles=INIT_GUARD, run_gap_cycles=RUN_GAP, check_seq=True, check_frp=True,
-                 check_overflow=True, cancel_init=True, single_flit_abort=False, finish_on_failure=True):
+                 check_overflow=True, cancel_init=True, single_flit_abort=False, finish_on_failure=True,
+                 count_at_request=False):
         self.name = name
         self.tail_slots = tail_slots
         self.retry_timeout = max(retry_timeout, 64)
@@ -230,6 +232,7 @@ class LinkEnd:
         self.cancel_init = cancel_init
         self.single_flit_abort = single_flit_abort
         self.finish_on_failure = finish_on_failure
+        self.count_at_request = count_at_request
         self.tl_tx = deque()
         self.tl_rx = []
         self.tl_rx_ready = lambda: True
@@ -260,6 +263,7 @@ class LinkEnd:
         self.start_retry_request = False
         self.burst = None
         self.clear_burst_due = False
+        self.request_pointer = None
         self.replay_queue = deque()
         self.replaying = False
         self.rx_seq = 0
@@ -347,6 +351,9 @@ class LinkEnd:
                 self.clear_burst_due = False
                 self.burst = [BURST_GROUPS, self.start_retry_request, True]
                 self.start_retry_request = False
+                if self.request_pointer is not None:
+                    self._served(self.request_pointer)
+                    self.request_pointer = None
             elif self.start_retry_request and not self.replaying:
                 self.start_retry_request = False
                 self.burst = [BURST_GROUPS, True, False]
@@ -446,15 +453,23 @@ class LinkEnd:
         return "new", self._keep(packet)
 
     # Far-end replay request. A ClearErrorAbort burst under way is finished, and the replay then
-    # starts from the new pointer.
+    # starts from the new pointer. The request is counted when its burst starts, because the link
+    # can be cleared before that. Requests that wait for the same burst are served once.
     def _start_retry(self, pointer):
         if self.failing:
             return
         self._release(pointer)
-        if not (self.burst and self.burst[2]):
+        under_way = bool(self.burst and self.burst[2])
+        if not under_way:
             self.clear_burst_due = True
         self.replaying = False
         self.replay_queue = deque()
+        if under_way or self.count_at_request:
+            self._served(pointer)
+        else:
+            self.request_pointer = pointer
+
+    def _served(self, pointer):
         self.replays += 1
         self.events.append((self.cycle, f"replay from {pointer}"))
 

@@ -292,12 +292,13 @@ def test_complete_bursts_act_in_error_abort():
     end.step(burst_group(True, False))
     end.step(IDLE_GROUP)
     end.step(burst_group(True, False))
-    assert end.replays == 0
+    assert end.replays == 0 and not end.clear_burst_due
     end.step(burst_group(True, False))
-    assert end.replays == 1
+    assert end.replays == 0 and end.clear_burst_due
 
-    end.step(burst_group(False, True))
-    assert end.abort
+    # the request is counted as its ClearErrorAbort burst starts
+    assert end.step(burst_group(False, True)) == burst_group(False, True, rrp=end.rx_frp)
+    assert end.replays == 1 and end.abort
     end.step(burst_group(False, True))
     assert not end.abort
 
@@ -333,9 +334,11 @@ def test_combined_burst_serves_both():
     y = up_end("y")
     y.step(BAD_GROUP)
     y.step(first)
-    assert y.abort and y.replays == 0
+    assert y.abort and not y.clear_burst_due
     y.step(second)
-    assert not y.abort and y.replays == 1
+    assert not y.abort and y.clear_burst_due and y.replays == 0
+    assert y.step(IDLE_GROUP) == burst_group(False, True, rrp=y.rx_frp)
+    assert y.replays == 1
 
 
 def test_own_burst_withdrawn_when_error_abort_ends():

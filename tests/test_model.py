@@ -486,19 +486,90 @@ def end_in_last_attempt(cycles_left):
     return end
 
 
+def replays_logged(end, first_event=0):
+    return [(cycle, event) for cycle, event in end.events[first_event:] if event.startswith("replay from")]
+
+
 def test_retry_limit_finishes_a_started_burst():
     end = end_in_last_attempt(3)
 
     # the far-end request completes, and its ClearErrorAbort burst starts in the expiry cycle
+    first_event = len(end.events)
     end.step(burst_group(True, False))
     end.step(burst_group(True, False))
+    assert not replays_logged(end, first_event)
+    start = end.cycle
     first = end.step(IDLE_GROUP)
     assert end.up and end.timer is None
+    assert replays_logged(end, first_event) == [(start, "replay from 0")]
     second = end.step(IDLE_GROUP)
     assert first == second == burst_group(False, True, rrp=end.rx_frp)
     assert not end.up
     assert end.events[-3:-1] == [(end.cycle - 1, "link failed"), (end.cycle - 1, "clear retry limit")]
     assert end.step(IDLE_GROUP) == m.init(0) + [0, 0, 0]
+
+
+def clear_groups(groups):
+    return sum("clear" in m.group_kinds(group) for group in groups)
+
+
+def test_retry_limit_serves_no_request_taken_in_the_expiry_cycle():
+    end = end_in_last_attempt(2)
+    first_event = len(end.events)
+
+    # the request completes as the last timer expires, with nothing on the wire
+    sent = [end.step(burst_group(True, False)), end.step(burst_group(True, False))]
+    assert not end.up
+    assert end.events[-3:] == [(end.cycle - 1, "link failed"), (end.cycle - 1, "clear retry limit"),
+                               (end.cycle - 1, "link down")]
+    sent.append(end.step(IDLE_GROUP))
+    assert sent[-1] == m.init(0) + [0, 0, 0]
+    assert clear_groups(sent) == 0
+    assert not replays_logged(end, first_event)
+
+
+def test_retry_limit_serves_no_request_behind_the_open_packet():
+    end = end_in_last_attempt(2)
+    packet = m.transaction(21, 9, 8)
+    end.offer(packet)
+    first_event = len(end.events)
+
+    # the request completes while the packet is open, and the last timer expires in that cycle
+    sent = [end.step(burst_group(True, False)), end.step(burst_group(True, False))]
+    assert end.up and end.failing and end.clear_burst_due and end.wire_open
+    sent.append(end.step(IDLE_GROUP))
+    assert not end.up
+    packets, open_flits = frame(sent)
+    assert not open_flits and len(packets) == 1
+    assert packets[0][:-1] == packet[:-1] and crc_good(packets[0])
+    assert clear_groups(sent) == 0
+    assert not replays_logged(end, first_event)
+    assert end.step(IDLE_GROUP) == m.init(0) + [0, 0, 0]
+
+
+# The last timer expires 26 cycles on, and the far-end request completes from 24 cycles before
+# that to 2 cycles after it. With length 9 a 9-flit packet starts with the first request group.
+@pytest.mark.parametrize("length", [0, 9])
+def test_replays_logged_match_clear_bursts_near_the_retry_limit(length):
+    served = set()
+    for offset in range(-24, 3):
+        end = end_in_last_attempt(26)
+        first_event = len(end.events)
+        request_start = 24 + offset
+        sent = []
+        for index in range(40):
+            if index == request_start and length:
+                end.offer(m.transaction(22, length, 10))
+            burst = index - request_start in (0, 1)
+            sent.append(end.step(burst_group(True, False) if burst else IDLE_GROUP))
+            if not end.up:
+                break
+        assert not end.up
+        assert clear_groups(sent) % m.BURST_GROUPS == 0
+        bursts = clear_groups(sent) // m.BURST_GROUPS
+        assert len(replays_logged(end, first_event)) == bursts, offset
+        served.add(bursts)
+    assert served == {0, 1}
 
 
 def test_retry_limit_finishes_the_packet_and_serves_no_request():
@@ -680,6 +751,11 @@ BREAKAGES = [
     ({"single_flit_abort": True}, [test_payload_clear_error_abort_has_no_effect, test_payload_init_has_no_effect,
                                    test_payload_start_retry_has_no_effect, test_complete_bursts_act_in_error_abort,
                                    test_init_groups_act_in_error_abort_as_a_pair, test_combined_burst_serves_both]),
+    ({"count_at_request": True}, [test_retry_limit_finishes_a_started_burst,
+                                   test_retry_limit_serves_no_request_taken_in_the_expiry_cycle,
+                                   test_retry_limit_serves_no_request_behind_the_open_packet,
+                                   functools.partial(test_replays_logged_match_clear_bursts_near_the_retry_limit, 0),
+                                   functools.partial(test_replays_logged_match_clear_bursts_near_the_retry_limit, 9)]),
     ({"finish_on_failure": False}, [test_retry_limit_finishes_a_started_burst,
                                     test_retry_limit_finishes_the_packet_and_serves_no_request,
                                     functools.partial(test_retry_limit_finishes_the_open_packet, 1, 64, 4, [9], 1),

@@ -2387,6 +2387,7 @@ module phobos_ll_tb;
 
     failure_packets_phase();
     far_end_failure_phase();
+    failure_requests_phase();
     drain();
     late_clear_abort_phase();
     starved_phase();
@@ -2566,6 +2567,130 @@ module phobos_ll_tb;
     partner.gen_gap_pct = 30;
     partner.gen_gap_min = 1;
     partner.gen_gap_cycles = 4;
+  endtask
+
+  // Link failures at RETRY_LIMIT 1 with the far end's StartRetry burst placed around the run-out of the block's
+  // attempts: its second group reaches phy_rx_data from 24 cycles before the block's first INIT group to 2 cycles
+  // after it. The far end never sees the block's own StartRetry burst. REPLAYS must count, and IRQ_STATUS.REPLAY show,
+  // only the ClearErrorAbort bursts that reach phy_tx_data, and the packets and INIT timing follow the failure rule.
+  localparam int REQUEST_FIRST_OFFSET = -24;
+  localparam int REQUEST_LAST_OFFSET = 2;
+
+  task automatic failure_requests_phase();
+    logic [31:0] status;
+    logic [31:0] replays_before;
+    logic [31:0] replays_after;
+    int timeout;
+    int bursts_before;
+    int cea_before;
+    int cuts_before;
+    int errors_before;
+    int downs_before;
+    int requests_before;
+    int block_burst;
+    int start;
+    int hit;
+    int lead;
+    int placed;
+    int extra;
+    int bursts_sent;
+    int served;
+    int unserved;
+    string placements;
+    lead = 12;
+    served = 0;
+    unserved = 0;
+    placements = "";
+    stop_traffic();
+    drain();
+    for (int offset = REQUEST_FIRST_OFFSET; offset <= REQUEST_LAST_OFFSET; offset++) begin
+      timeout = 64 + ((offset - REQUEST_FIRST_OFFSET) * 7) % 27;
+      set_ctrl(timeout, 1);
+      partner.retry_timeout = TIMER_MIN;
+      partner.retry_limit = 7;
+      hclk_cycles(IRQ_WAIT_HCLK);
+      wait_quiet();
+      reg_read(A_IRQ_STATUS, status);
+      clear_irq(status);
+      reg_read(A_REPLAYS, replays_before);
+
+      agent.gen_min_len = 1;
+      agent.gen_max_len = 9;
+      agent.gen_gap_pct = 30;
+      agent.gen_gap_min = 1;
+      agent.gen_gap_cycles = 4;
+      agent.gen_left = -1;
+      agent.gen_enable = 1;
+      link_cycles(20 + offset - REQUEST_FIRST_OFFSET);
+
+      bursts_before = monitor.burst_cycles.size();
+      cea_before = monitor.cea_bursts;
+      cuts_before = monitor.cuts;
+      errors_before = partner.rx_error_count;
+      downs_before = partner.link_down_count;
+      up_channel.erase_mask = 1 << K_SR;
+      up_channel.erase_count = -1;
+      hit_block_receiver();
+      start = int'(cycle);
+      while (monitor.burst_cycles.size() == bursts_before) begin
+        @(posedge link_clk);
+        if (int'(cycle) - start > 200) fail($sformatf("failure request %0d: no StartRetry burst from the block", offset));
+      end
+      block_burst = monitor.burst_cycles[bursts_before];
+      // the far end's burst is placed against the first INIT group that the block gives with nothing on its way
+      while (int'(cycle) < block_burst + timeout + 4 + offset - lead) @(posedge link_clk);
+      requests_before = monitor.request_cycles.size();
+      hit_partner_receiver();
+      hit = int'(cycle);
+      while (partner.link_down_count == downs_before) begin
+        @(posedge link_clk);
+        if (int'(cycle) - start > timeout + 400) fail($sformatf("failure request %0d: no link failure", offset));
+      end
+      up_channel.erase_count = 0;
+      agent.gen_enable = 0;
+
+      // where the far end's burst came, from the monitor when the block was still up, else from the last lead seen
+      placed = hit + lead;
+      if (monitor.request_cycles.size() > requests_before) begin
+        placed = monitor.request_cycles[requests_before];
+        lead = placed - hit;
+      end
+      bursts_sent = monitor.cea_bursts - cea_before;
+      placements = $sformatf("%s %0d/%0d%s", placements, placed - monitor.down_start_cycle, placed - block_burst - timeout,
+                             bursts_sent > 0 ? "s" : "");
+      if (bursts_sent > 0) served++;
+      else unserved++;
+
+      extra = monitor.down_start_cycle - block_burst - timeout;
+      if (extra < 2 || extra > FAILURE_EXTRA_BOUND)
+        fail($sformatf("failure request %0d: first INIT group RETRY_TIMEOUT + %0d cycles after the last burst, expected + 2 to %0d",
+                       offset, extra, FAILURE_EXTRA_BOUND));
+      if (monitor.cuts != cuts_before)
+        fail($sformatf("failure request %0d: a packet cut on the wire before the INIT groups", offset));
+      if (partner.rx_error_count != errors_before + 1)
+        fail($sformatf("failure request %0d: the far end counted %0d receive errors before the INIT groups, expected 1 (last: %s)",
+                       offset, partner.rx_error_count - errors_before, partner.last_error));
+      wait_link_up();
+      hclk_cycles(IRQ_WAIT_HCLK);
+      reg_read(A_REPLAYS, replays_after);
+      reg_read(A_IRQ_STATUS, status);
+      if (replays_after - replays_before != 32'(bursts_sent))
+        fail($sformatf("failure request %0d (far-end burst %0d cycles from the first INIT group): REPLAYS rose by %0d, the block sent %0d ClearErrorAbort bursts",
+                       offset, placed - monitor.down_start_cycle, replays_after - replays_before, bursts_sent));
+      if (status[IRQ_REPLAY] != (bursts_sent > 0))
+        fail($sformatf("failure request %0d (far-end burst %0d cycles from the first INIT group): IRQ_STATUS.REPLAY %b, the block sent %0d ClearErrorAbort bursts",
+                       offset, placed - monitor.down_start_cycle, status[IRQ_REPLAY], bursts_sent));
+      link_cycles(40);
+    end
+    // each placement: the far-end burst's second group at phy_rx_data against the first INIT group and against the run-out
+    // (RETRY_TIMEOUT after the block's burst), marked s where the block served it
+    $display("INFO far-end requests at link failures: %0d served, %0d not served; placements:%s",
+             served, unserved, placements);
+    if (served == 0 || unserved == 0) fail("failure requests: the far-end bursts did not span the run-out");
+    agent.gen_gap_pct = 30;
+    set_ctrl(32'h400, 7);
+    partner.retry_timeout = 1024;
+    hclk_cycles(IRQ_WAIT_HCLK);
   endtask
 
   task automatic late_clear_abort_phase();
@@ -3128,6 +3253,7 @@ module phobos_ll_tb;
       "failure_packets":  failure_packets_phase();
       "lone_start_retry": lone_start_retry_phase();
       "far_end_failure":  far_end_failure_phase();
+      "failure_requests": failure_requests_phase();
       default: fail($sformatf("unknown phase %s", phase));
     endcase
     drain();

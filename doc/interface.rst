@@ -470,16 +470,22 @@ waits for the end of a packet open at tl_tx. A ClearErrorAbort burst stops
 the repeat only if its second group is at phy_rx_data at least 10 cycles
 before the repeat would start, and a repeat that has not started when error
 abort ends is not sent. After RETRY_LIMIT bursts without a ClearErrorAbort
-burst, the attempts run out one RETRY_TIMEOUT after the last burst. The far
-end is still up and framing what it receives, so the block then starts no
-packet, burst or replay, and serves no StartRetry request, but finishes what
-is on its way to phy_tx_data: the rest of a packet, the second group of a
-burst, and a running replay up to the end of its open packet. It then
-reports LINK_FAILED and clears the link, so the far end receives whole
-packets up to the INIT groups. The first INIT group is at phy_tx_data
-RETRY_TIMEOUT + 4 cycles after the first flit of the last burst when nothing
-is on its way, and at most 8 cycles later otherwise. Link initialization then
-starts again.
+burst, the attempts run out one RETRY_TIMEOUT after the first flit of the
+last burst at phy_tx_data. The far end is still up and framing what it
+receives, so from that cycle on the block starts no new packet, burst or
+replay, and serves no StartRetry request, but finishes what is on its way to
+phy_tx_data: the rest of a packet, the second group of a burst, and a running
+replay up to a packet end. It then reports LINK_FAILED and clears the link,
+so the far end receives whole packets up to the INIT groups. The first INIT
+group is at phy_tx_data RETRY_TIMEOUT + 4 cycles after the first flit of the
+last burst when nothing is on its way, and at most 8 cycles later otherwise.
+Link initialization then starts again.
+
+A far-end request is served only if its ClearErrorAbort burst starts before
+the attempts run out: the second group of its StartRetry burst must be at
+phy_rx_data at least 6 cycles before they run out, and a packet open at tl_tx
+must not hold the burst past that cycle. A request that is not served is not
+counted in REPLAYS and raises no REPLAY event.
 
 The far end must answer before the repeat, so RETRY_TIMEOUT must be at least
 the link's round trip plus 18 cycles. The round trip counts the cycles from
@@ -517,7 +523,9 @@ On a request with pointer P the transmitter:
 2. finishes the transaction packet that is open at tl_tx, if any, and takes
    no new packet;
 3. sends a ClearErrorAbort burst with RRP at its current value (the REPLAY
-   event is recorded when its first group is sent);
+   event is recorded as its first group starts on its way to phy_tx_data, a
+   few cycles before it is there, so a clear for lost training or a far-end
+   INIT in those cycles drops a burst that REPLAYS has counted);
 4. sends every packet kept in the retry buffer from P on, in order, with SEQ,
    FRP and RTC as first sent, RRP set to its current value and a new CRC;
 5. resumes new traffic.

@@ -123,17 +123,22 @@ link_control withdraws its request (retry_request_q) when error abort ends,
 so a repeat that the stamper has not started is not sent.
 
 When the attempts run out, link_control does not clear the link at once,
-since the far end would take a packet cut by the clear as a CRC error. It
-raises link_failing (fail_pending_q), which holds the stamper as a waiting
-request does: no new header, idle packet, burst or replay starts, and the
-retry buffer stops a running replay after its open packet. The clear comes
-in the first cycle in which tx_quiet shows nothing left on its way, that is,
-no packet open at the issue stage, no burst or replay start pending, no
-valid flit in the issue, stamped or CRC term registers, and the replay path
-empty. A 9-flit packet whose header is issued in the expiry cycle needs 6
-more cycles to reach the PHY, and a replay stopped after its open packet
-about as many. The testbench's failure_packets phase saw at most 6 cycles,
-within the 8 that the interface allows.
+since the far end would take a packet cut by the clear as a CRC error. From
+the expiry cycle on it raises link_failing (retry_failed in that cycle,
+fail_pending_q after it), which holds the stamper as a waiting request does:
+no new header, idle packet, burst or replay starts, no request is served,
+and from the next cycle the retry buffer stops a running replay at a packet
+end (a replay whose last read has been issued ends as it would). The
+timer's last-cycle compare is kept in a flop (timer_one_q, equal to
+timer_q == 1), so link_failing comes from flops through the attempt compare,
+one AND and one OR. The clear comes in the first cycle in which tx_quiet
+shows nothing left on its way, that is, no packet open at the issue stage,
+no burst or replay start pending, no valid flit in the issue, stamped or CRC
+term registers, and the replay path empty. replay_request_q, which records
+the REPLAY event, is set only by start_clear_abort and counts in tx_quiet,
+so a burst that the event has counted always goes out before a failure's clear.
+The bench's failure_packets phase saw the first INIT group at most 5 cycles
+after RETRY_TIMEOUT + 4, within the 8 that the interface allows.
 
 Pipeline and latency
 --------------------

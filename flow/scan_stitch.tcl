@@ -70,10 +70,11 @@ proc first_stage {inst} {
 
 # A synchronizer's second stage follows its first, so that no chain ends on a first stage
 # and the first stage feeds only its own second stage. The second stage is the flop that
-# the first one's QN reaches through at most one inverter or buffer.
+# the first one's QN reaches through at most three inverters or buffers: synthesis puts one
+# there, and the repair in global placement may add buffers behind it.
 proc second_stage {inst} {
   set nets [list [[$inst findITerm QN] getNet]]
-  foreach level {0 1} {
+  foreach level {0 1 2 3} {
     set next {}
     foreach net $nets {
       if {$net eq "NULL"} continue

@@ -80,8 +80,77 @@ proc set_flavour {name flavour} {
   }
   replace_cell [get_cells $name] $new
 }
+
+# next faster flavour of a cell, or empty for the SL flavour
+proc faster_master {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour]} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_[expr {$flavour eq "R" ? "L" : "SL"}]
+}
+
+# worst setup slack at SS into a set of cells, in seconds
+proc setup_into {cells} {
+  set worst 1.0
+  foreach path_end [find_timing_paths -path_delay max -scenes [sta::find_scene ss] -to $cells -group_path_count 1 \
+                      -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$path_end slack])}]
+  }
+  return $worst
+}
+
+# Setup room for an offset group. Its flavours can bring its pins earlier only as far as
+# setup into its macros allows, and one tight path into a macro can hold the whole group
+# late (the retry buffer's macros at +10.6 ps on the eleventh route, with +5.1 ps of setup
+# into them). The data-path cells of the paths into the group's macros that lie within
+# OFFSET_SETUP_ROOM_PS of the floor take the next faster flavour, one at a time. A swap
+# stays where setup into the macros gains, setup at SS elsewhere keeps the floor, and hold
+# at FF keeps the lower of its value before and the same margin.
+proc offset_setup_room {pins} {
+  global setup_floor
+  set macros [get_cells [lsort -unique [lmap pin $pins {get_full_name [get_cells -of_objects [get_pins $pin]]}]]]
+  # find_timing_paths takes its slack limit in ps
+  set limit_ps [expr {$setup_floor * 1e12 + $::env(OFFSET_SETUP_ROOM_PS)}]
+  set setup_before [setup_into $macros]
+  set setup_keep [expr {min([sta::worst_slack_scene [sta::find_scene ss] max], $setup_floor)}]
+  set hold_keep [expr {min([sta::worst_slack_scene [sta::find_scene ff] min], $setup_floor)}]
+  set swaps 0
+  for {set round 1} {$round <= 3} {incr round} {
+    # names first: a timing update after a swap frees the paths that the search returned
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay max -scenes [sta::find_scene ss] -to $macros -slack_max $limit_ps \
+                        -group_path_count 100 -endpoint_path_count 1] {
+      foreach pin [[$path_end path] pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || [sta::is_clock $pin] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} continue
+        lappend cells [$inst getName]
+      }
+    }
+    set changed 0
+    foreach name [lsort -unique $cells] {
+      set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+      set faster [faster_master $master]
+      if {$faster eq ""} continue
+      set slack [setup_into $macros]
+      replace_cell [get_cells $name] $faster
+      if {[setup_into $macros] <= $slack || [sta::worst_slack_scene [sta::find_scene ss] max] < $setup_keep ||
+          [sta::worst_slack_scene [sta::find_scene ff] min] < $hold_keep} {
+        replace_cell [get_cells $name] $master
+      } else {
+        incr changed
+      }
+    }
+    incr swaps $changed
+    if {!$changed} break
+  }
+  return [list $swaps [expr {$setup_before * 1e12}] [expr {[setup_into $macros] * 1e12}]]
+}
+
 foreach group $offset_groups {
   lassign $group name pins offset_ss offset_ff
+  lassign [offset_setup_room $pins] swaps setup_before setup_after
+  puts [format "ECO offset %s: %d setup-room swaps, setup into the macros %+.1f ps (was %+.1f)" \
+    $name $swaps $setup_after $setup_before]
   lassign [group_buffers $pins] branches trunk feed
   set roles [list $branches [list $trunk]]
   if {[llength [[[[$block findInst $feed] findITerm Y] getNet] getITerms]] == 2} {

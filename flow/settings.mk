@@ -100,6 +100,8 @@ ECO_REPAIR_SHIFT_MARGIN_PS = 8
 ECO_REPAIR_SHIFT_MAX_CELLS = 8
 ECO_REPAIR_FEED_GAIN_PS = 2
 ECO_SWAP_SHIFT_MARGIN_PS = 5
+# setup at SS (ps) above the ECO margin that the offset flavours may need into a group's macros
+OFFSET_SETUP_ROOM_PS = 10
 
 # fill and final views
 # Each Vt's rows of implant take fill of their own Vt.

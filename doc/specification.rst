@@ -346,7 +346,12 @@ hangs from the macro root, where that brings the group nearer the table and
 the paths into its macros keep their setup margin. Last, the threshold-swap
 ECO gives each group's macro buffers, trunk and feed the R, L or SL flavour
 that brings the group nearest the table at SS and FF, timed on the routed
-extraction, with the same setup margin kept. A flavour swap keeps every wire.
+extraction, with the same setup margin kept. Before it chooses, the
+data-path cells on the paths into the group's macros that lie within
+OFFSET_SETUP_ROOM_PS (10 ps) of that margin take the next faster flavour
+where setup into the macros gains and hold at FF keeps its margin, so that
+one tight write-data path does not hold the group's clock late. A flavour
+swap keeps every wire.
 
 The clock-tree script reads the table and builds the offsets after CTS, and a
 project script checks that routed arrivals agree within 15 ps at each corner.

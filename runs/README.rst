@@ -171,6 +171,16 @@ SRAM views is an estimate.
      - 0 router markers; deck clean
      - 64,104 standard cells placed
      - 9,363 of standard cells
+   * - `eleventh route, expiry-cycle hold <eleventh_route.rst>`_
+     - c49822c (stitch 2117239, ECO 61268f8, bench 5e664fc)
+     - make final from a clean clone, stopped at the stitch and went on after its mend; the eco_swap and final stages again after the setup-room step; the hand-off set and project checks by their targets, then sign-off with --record (SIGNOFF PASS, 28 groups)
+     - +5.4 (sign-off)
+     - 0
+     - +7.3 (func), +7.3 (shift)
+     - 0
+     - 0 router markers; deck clean
+     - 64,107 standard cells placed
+     - 9,374 of standard cells
 
 RTL freeze
 ----------
@@ -179,7 +189,8 @@ The RTL was frozen at commit d5f3ea3 from the third route to the eighth.
 The link-layer mends of 95cb4b7 and 9bf4753 changed it, each with a bench
 phase that fails on d5f3ea3, and the ninth route is their layout. The
 link-failure mend of bc1a956 and 518dff6, with a bench phase that fails on
-9bf4753, is the tenth route's. An RTL
+9bf4753, is the tenth route's, and the expiry-cycle hold of c49822c, with a
+bench phase that fails on 518dff6, is the eleventh route's. An RTL
 change needs a reason from a report, a review finding or a failing test,
 written in its commit.
 
@@ -201,7 +212,8 @@ signs it off with SIGNOFF PASS, the record of the seventh route included,
 and every project check passes on that build: signoff/pending holds no row.
 Sign-off then ran with --record on the same build (runs/signoff.csv).
 
-The ninth route, of 9bf4753, signed off with SIGNOFF PASS and --record, and
-the tenth route, of 518dff6, signs off the same way (runs/signoff.csv now
-holds its figures). Neither is a release: each build ran make final once and
-then each later step by its target, not one make signoff with --release.
+The ninth route, of 9bf4753, and the tenth route, of 518dff6, signed off
+with SIGNOFF PASS and --record, and the eleventh route, on the RTL of
+c49822c, signs off the same way (runs/signoff.csv now holds its figures).
+None is a release: each build ran make final and then each later step by
+its target, not one make signoff with --release.
